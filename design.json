@@ -1,0 +1,34 @@
+{
+  "top": "wve",
+  "files": [
+    "rtl/wve_pkg.sv",
+    "rtl/wve_sram.sv",
+    "rtl/wve_clock_gate.sv",
+    "rtl/wve_reset_sync.sv",
+    "rtl/wve_color.sv",
+    "rtl/wve_vlift.sv",
+    "rtl/wve_hlift.sv",
+    "rtl/wve_group.sv",
+    "rtl/wve_pbuf.sv",
+    "rtl/wve_tally.sv",
+    "rtl/wve_alloc.sv",
+    "rtl/wve_pack.sv",
+    "rtl/wve_regs.sv",
+    "rtl/wve.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.9787, "target_ns": 8.9787},
+    {"port": "axil_clk", "period_ns": 17.9574, "target_ns": 17.9574}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/wve_model.py",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wve_func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,323 @@
+===============================
+Mandala-WVE interface specification
+===============================
+
+The block has a pixel input, a codestream output, a configuration port and
+scan. This document gives what is seen at these ports and in the registers,
+fully enough to build a testbench from. The coding itself is in the block
+specification (doc/spec.rst).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - clk
+     - in
+     - 1
+     -
+     - south
+     - main clock, 111.375 MHz
+   * - rst_n
+     - in
+     - 1
+     -
+     - south
+     - clk domain reset, active low, asynchronous assertion
+   * - axil_clk
+     - in
+     - 1
+     -
+     - south
+     - register clock, 55.6875 MHz, from the same source as clk
+   * - axil_rst_n
+     - in
+     - 1
+     -
+     - south
+     - axil_clk domain reset, active low, asynchronous assertion
+   * - s_pix_tdata
+     - in
+     - 48
+     - clk
+     - west
+     - two pixels: pixel 0 (even column) in 23:0, pixel 1 in 47:24; each
+       pixel R in 7:0, G in 15:8, B in 23:16
+   * - s_pix_tvalid
+     - in
+     - 1
+     - clk
+     - west
+     -
+   * - s_pix_tready
+     - out
+     - 1
+     - clk
+     - west
+     -
+   * - s_pix_tuser
+     - in
+     - 1
+     - clk
+     - west
+     - start of frame, on the first beat of a frame
+   * - s_pix_tlast
+     - in
+     - 1
+     - clk
+     - west
+     - end of line, on beat 959 of each line
+   * - m_cs_tdata
+     - out
+     - 64
+     - clk
+     - east
+     - codestream word
+   * - m_cs_tvalid
+     - out
+     - 1
+     - clk
+     - east
+     -
+   * - m_cs_tready
+     - in
+     - 1
+     - clk
+     - east
+     -
+   * - m_cs_tlast
+     - out
+     - 1
+     - clk
+     - east
+     - last word of a precinct
+   * - m_cs_tuser
+     - out
+     - 1
+     - clk
+     - east
+     - header word of precinct 0 of a frame
+   * - s_axil_*
+     - 
+     - 
+     - axil_clk
+     - south
+     - AXI4-Lite slave: awaddr[11:0], awvalid, awready, wdata[31:0],
+       wstrb[3:0], wvalid, wready, bresp[1:0], bvalid, bready,
+       araddr[11:0], arvalid, arready, rdata[31:0], rresp[1:0], rvalid,
+       rready
+   * - scan_en
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     -
+     - south
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - scan_in
+     - in
+     - 16
+     -
+     - south
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     -
+     - south
+     - scan chain outputs, 0 in the RTL until the chains are stitched
+
+Both AXI4-Stream ports follow the AXI4-Stream rules: a transfer happens at a
+rising clk edge with tvalid and tready both high, and a master that raises
+tvalid holds it and its data until the transfer.
+
+Pixel input
+===========
+
+A frame is 1,920 pixels wide and HEIGHT lines high (a register). A line is
+960 beats. The block counts beats and lines itself from the beat that starts
+the frame.
+
+- Idle: s_pix_tready is high. A beat with s_pix_tuser high, taken while
+  CTRL.ENABLE is 1, starts a frame as beat 0 of line 0, and the configuration
+  copy is taken from the registers at that clk edge. Every other beat taken
+  while idle is dropped, without an error.
+- In a frame every beat taken is the next beat of the frame. s_pix_tlast must
+  be high on beat 959 of each line and low elsewhere, and s_pix_tuser must be
+  low on every beat but the first. A beat that breaks either rule sets
+  ERROR.LINE_LENGTH or ERROR.START_OF_FRAME and is still counted, so a frame
+  always has HEIGHT lines of 960 beats.
+- s_pix_tready never falls within a line. It is low before the first beat of
+  an even line n >= 4 until the packer has read Y and Cb of precinct n/2 - 2
+  from the precinct buffer, and after the last line of a frame until the frame's last
+  precinct has been sent. Then the block is idle again.
+- s_pix_tvalid may be low at any beat, in a line or between lines.
+
+Codestream output
+=================
+
+The codestream is a sequence of precincts, HEIGHT/2 a frame, each exactly
+BUDGET words long. The format is in the block specification, section
+Codestream. m_cs_tlast is high on the last word of each precinct, and
+m_cs_tuser on the first word of each frame.
+
+Framer contract
+---------------
+
+The link framer takes the codestream in bursts and holds a precinct. It may
+hold m_cs_tready low for at most 64 cycles in total between the first and the
+last word of each precinct. With input at 1080p60 line timing (a line of 960
+beats every 1,650 cycles, frames of 1,080 lines and 45 lines of vertical
+blanking) and any content and budget, the block then never lowers
+s_pix_tready when a line is due. With a framer that stalls longer the
+codestream stays correct, and the input is held between lines.
+
+The block's own schedule at 1080p60, for reference: the decision for precinct
+k comes about 1,030 cycles after the start of line 2k+2. Reading 2,880 groups
+and sending the header takes 2,881 cycles, and padding up to 308 more (an all
+zero picture at 6 bits per pixel). That leaves about 110 of the 3,300 cycles
+of a precinct, of which the contract gives 64.
+
+Configuration registers
+=======================
+
+AXI4-Lite, 12-bit byte addresses, 32-bit data. All responses are OKAY.
+Reads of an address that holds no register return 0, and writes to it are
+ignored. Bits not listed read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - description
+   * - 0x000
+     - CTRL
+     - RW
+     - 0 ENABLE
+     - 0
+     - frames are coded while 1, sampled at each start of frame
+   * - 0x004
+     - HEIGHT
+     - RW
+     - 10:0
+     - 1080
+     - lines a frame; a write stores the value with bit 0 cleared,
+       limited to 2 .. 1080
+   * - 0x008
+     - BUDGET
+     - RW
+     - 8:0
+     - 240
+     - words of 64 bits a precinct; a write stores the value limited to
+       120 .. 360
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0 FRAME_BUSY
+     - 0
+     - a frame is being taken in or coded
+   * - 0x010
+     - ERROR
+     - RW1C
+     - 0 LINE_LENGTH, 1 START_OF_FRAME
+     - 0
+     - sticky; a bit is cleared by writing 1 to it
+   * - 0x014
+     - DECISION_MAX
+     - RO, write clears
+     - 5:0
+     - 0
+     - worst allocator decision time in cycles since reset or the last
+       write, saturating at 63
+   * - 0x100 + 4b
+     - GAIN[b]
+     - RW
+     - 2:0
+     - see below
+     - gain of band b (0 to 23); a write stores the value limited to 4
+   * - 0x200 + 4b
+     - PRIORITY[b]
+     - RW
+     - 4:0
+     - b
+     - refinement priority of band b (0 to 23), 0 refined first
+
+GAIN resets to 1, 0, 1, 2, 2, 3, 3, 4 for bands 0 to 7 of each component.
+
+A write applies byte lane i of wdata where wstrb[i] is 1, and keeps the
+register's other bytes; the limits then apply to the merged value. ERROR
+clears the bits set in byte 0 when wstrb[0] is 1. A write to DECISION_MAX
+clears it when wstrb[0] is 1.
+
+The decision time of a precinct is the number of clk cycles from the cycle in
+which its last group is tallied to the cycle in which Q and R are valid. It
+is at most 32.
+
+Handshakes
+----------
+
+- Write: awready and wready rise together, in a cycle in which awvalid and
+  wvalid are both high and no write response is waiting. The register takes
+  the value at that axil_clk edge. bvalid rises in the next cycle and stays
+  high until bready.
+- Read: arready is high while no read response is waiting. rvalid rises in
+  the cycle after the address is taken, with the register's value at the
+  edge that took the address, and stays high until rready.
+
+Where requests meet
+-------------------
+
+- A read and a write of the same register taken at the same edge: the read
+  returns the value before the write.
+- A write whose axil_clk edge coincides with the clk edge that takes a start
+  of frame is not in that frame's copy. A write during a frame changes
+  nothing until the next start of frame.
+- An error event in the same clk cycle as a clear of its bit: the bit stays
+  set. A decision in the same clk cycle as a clear of DECISION_MAX: the
+  register holds that decision's time.
+- ERROR, DECISION_MAX and STATUS are held in the clk domain and read through
+  the synchronous path, so an event of one clk cycle is never lost.
+
+Resets
+======
+
+Each reset acts on its own domain alone, and the other domain keeps running.
+
+rst_n low (asynchronously): s_pix_tready and m_cs_tvalid fall. The frame in
+progress is dropped, the codestream stops where it is (possibly inside a
+precinct), and the configuration copy, ERROR, DECISION_MAX and STATUS are
+cleared. The registers and the AXI4-Lite port keep working. Two clk cycles
+after rst_n rises the block is idle and s_pix_tready rises.
+
+axil_rst_n low (asynchronously): awready, wready, arready, bvalid and rvalid
+fall, and a transfer in flight is dropped. The registers return to their
+reset values at the next axil_clk edge. The clk domain goes on with the
+copy it holds, so a frame in progress is coded to its end. The next start of
+frame copies the reset values, so no frame starts until CTRL.ENABLE is set
+again. ERROR, DECISION_MAX and STATUS are not changed. Two axil_clk cycles
+after axil_rst_n rises the port takes transfers again.
+
+No port takes a transfer while the logic behind it is in reset.
+
+Scan
+====
+
+In shift mode (scan_en and test_mode high, both clocks at 25 MHz) the 16
+chains shift from scan_in to scan_out, each within one clock domain. The
+chains are stitched in the layout. test_mode holds the reset synchronizers
+transparent, so the resets are controlled from their ports.

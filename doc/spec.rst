@@ -1,0 +1,485 @@
+==============================
+Mandala-WVE block specification
+==============================
+
+Mandala-WVE is the wavelet video encoder of the display-link controller. It
+takes 24-bit RGB at 1080p60, two pixels a cycle, and sends a constant-rate
+codestream to the link framer. The coding structure is the JPEG XS main
+configuration: reversible color transform, 5/3 lifting with one vertical and
+five horizontal levels, two-line precincts, and groups of four coefficients
+coded by bitplane count. Every precinct is exactly its budget. The block is a
+flat hard macro on IHP SG13G2, closed at 111.375 MHz.
+
+The ports, registers and codestream are specified in the interface
+specification (doc/interface.rst). This document gives the coding, the units,
+the memories, the clocks and the floorplan, with the sizes and margins they
+follow from. The Python reference model (model/) implements this document
+bit for bit.
+
+Numbers we design to
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - main clock clk
+     - 111.375 MHz, 8.9787 ns (three quarters of the 148.5 MHz pixel clock)
+   * - register clock axil_clk
+     - 55.6875 MHz, 17.9574 ns, same source, rising edges coincide every
+       other clk cycle
+   * - line period at 1080p60
+     - 2,200 pixel clocks = 1,650 clk cycles
+   * - active line
+     - 1,920 pixels = 960 beats of two pixels
+   * - precinct
+     - two lines, 3,300 clk cycles at 1080p60
+   * - coefficients per precinct
+     - 11,520 = 2,880 groups, 960 per component
+   * - bands
+     - 8 per component, 24 in all: Y 0 to 7, Cb 8 to 15, Cr 16 to 23
+   * - budget
+     - 120 to 360 words of 64 bits a precinct (2 to 6 bits per pixel);
+       240 words at the product's 4 bits per pixel
+   * - SRAM
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x 336.46 um, eight of them
+
+Coding
+======
+
+Color transform
+---------------
+
+Each pixel carries R, G and B as 8-bit unsigned values. After the DC shift
+the reversible color transform gives::
+
+    Y  = floor((R + 2G + B) / 4) - 128      -128 .. 127
+    Cb = B - G                              -255 .. 255
+    Cr = R - G                              -255 .. 255
+
+Vertical lifting
+----------------
+
+For each column and component, with x[n] the sample of line n of a frame of
+height H (even)::
+
+    H[2k+1] = x[2k+1] - floor((x[2k] + x[2k+2]) / 2)
+    L[2k]   = x[2k]   + floor((H[2k-1] + H[2k+1] + 2) / 4)
+
+Symmetric extension gives x[H] = x[H-2] and H[-1] = H[1]. Precinct k is the
+pair of rows L[2k] (the vertical low row) and H[2k+1] (the vertical high
+row). A frame has H/2 precincts.
+
+The history is kept in four SRAMs as two kinds of line. An even line is kept
+as it arrived after the color transform (x, 52 bits a word). An odd line is
+kept as D[2k+1] = 2 x[2k+1] - x[2k] (Y 10 bits, Cb and Cr 11 bits, 64 bits a
+word), so that H[2k+1] = ceil((D[2k+1] - x[2k+2]) / 2). Line n is written to
+SRAM n mod 4, word b for beat b.
+
+- Line 0 writes x[0].
+- An odd line 2k+1 reads x[2k] and writes D[2k+1].
+- An even line 2k+2 reads D[2k-1] (not on line 2, where H[-1] = H[1]),
+  x[2k] and D[2k+1], emits precinct k and writes x[2k+2].
+- After line H-1 the flush emits the last precinct with x[H-2] standing in
+  for x[H]. It reads D[H-3] (not when H = 2), x[H-2] and D[H-1].
+
+Every SRAM has at most one access a cycle. The vertical unit emits a precinct
+at the rate of its input, two columns a cycle.
+
+Horizontal lifting
+------------------
+
+Each row is transformed with the same lifting steps along the row, with
+symmetric extension at both ends (x[N] = x[N-2], H[-1] = H[1]). The vertical
+high row gets one level. The vertical low row gets five levels, each on the
+low output of the level before it (1,920, 960, 480, 240 and 120 samples).
+
+The bands of a component, in band order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - coefficients
+     - groups
+     - base address
+   * - 0: vertical high, horizontal low
+     - 960
+     - 240
+     - 0
+   * - 1: vertical high, horizontal high
+     - 960
+     - 240
+     - 240
+   * - 2: vertical low, level 1 high
+     - 960
+     - 240
+     - 480
+   * - 3: vertical low, level 2 high
+     - 480
+     - 120
+     - 720
+   * - 4: vertical low, level 3 high
+     - 240
+     - 60
+     - 840
+   * - 5: vertical low, level 4 high
+     - 120
+     - 30
+     - 900
+   * - 6: vertical low, level 5 high
+     - 60
+     - 15
+     - 930
+   * - 7: vertical low, level 5 low
+     - 60
+     - 15
+     - 945
+
+Coefficient range
+-----------------
+
+The largest coefficient magnitude is 1,163 (Cb or Cr, band 6, at a frame
+edge). model/bounds.py finds it by driving each band's coefficient with the
+input that has the sign of its impulse response, at every edge position, and
+running the integer transform. Coefficients are therefore carried as 12-bit
+two's complement values, and magnitudes as 11 bits. A group's bitplane count
+is at most 11.
+
+The requirements and the first plan assumed 13-bit magnitudes. With 11, a
+group word holds four magnitudes, four signs and the count in 52 bits.
+
+Groups and bitplane counts
+--------------------------
+
+A group is four consecutive coefficients of one band (coefficients 4g to
+4g+3 form group g). Its bitplane count M is the number of bits of its largest
+magnitude, and 0 when all four are zero.
+
+The precinct buffer word of a group is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - M
+   * - 7:4
+     - signs, bit 4 for coefficient 0 (1 = negative)
+   * - 18:8
+     - magnitude of coefficient 0
+   * - 29:19
+     - magnitude of coefficient 1
+   * - 40:30
+     - magnitude of coefficient 2
+   * - 51:41
+     - magnitude of coefficient 3
+   * - 63:52
+     - not written
+
+Quantization
+------------
+
+Each band b has a gain g_b (0 to 4) and a priority p_b (0 to 31) from the
+configuration. A precinct is coded with a quantization Q (0 to 15) and a
+refinement R (0 to 24). The truncation of band b is::
+
+    T_b = max(Q - g_b - r_b, 0),   r_b = 1 if p_b < R, else 0
+
+A group of band b with count M is significant when M > T_b, and then carries
+n = M - T_b bitplanes. The gain limit of 4 makes T_b at least 11 at Q = 15,
+so the coarsest Q leaves every group with its count alone.
+
+Size bound
+----------
+
+For band b with G groups at truncation T, let C(T) be the number of groups
+with M > T and S(T) the sum of C(t) over t >= T. The coded size of the band is
+at most::
+
+    size_b(T) = G + ceil(G / 8) + 5 S(T) + 4 C(T)   bits
+
+The precinct bound is 64 (header) plus the sum over the 24 bands. The bound
+counts a count for every group, so it exceeds the coded size by the groups of
+runs whose significance flag is 0, and padding is never negative.
+
+At Q = 15 the bound is 64 + 2,880 + 363 = 3,307 bits, below the 7,680 bits of
+the smallest budget, so a fit always exists.
+
+Rate allocation
+---------------
+
+With B the budget in bits (64 times the budget in words):
+
+1. Q is the smallest value for which the precinct bound with R = 0 is at
+   most B.
+2. With that Q, each band's increase is::
+
+       inc_b = size_b(T - 1) - size_b(T),  T = max(Q - g_b, 0), when T > 0
+       inc_b = 0,                                                when T = 0
+
+3. R is the largest value in 0 to 24 for which the bound at Q plus the sum of
+   inc_b over the bands with p_b < R is at most B.
+
+Priorities should be a permutation of 0 to 23. Bands that share a priority
+refine together, and a band with priority 24 or more is never refined, both
+as the formulas above say.
+
+The allocator must deliver Q and R at most 32 cycles after the cycle in
+which the last group of the precinct is tallied.
+
+Codestream
+==========
+
+A precinct is a header word, then the bits of the 24 bands in band order,
+then zero padding to exactly the budget. Bits are packed into 64-bit words
+from bit 63 down. The last data word is filled with zeros below the last
+data bit, and whole zero words follow until the precinct has the budget's
+number of words, header included.
+
+The header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:54
+     - precinct index in the frame, from 0
+   * - 53:50
+     - Q
+   * - 49:45
+     - R
+   * - 44:36
+     - budget in words
+   * - 35:0
+     - zero
+
+A band is coded in runs of eight groups from group 0. The last run of a band
+of 60, 30 or 15 groups is shorter. Each run begins with its significance
+flag, 1 when any group of the run is significant. A run whose flag is 1 then
+carries, for each group in order:
+
+- the count n = max(M - T_b, 0) in unary: n one bits and a zero bit
+- when n > 0, the magnitude bits from bitplane M-1 down to T_b, each plane
+  as four bits for coefficients 0 to 3
+- when n > 0, the four signs, coefficient 0 first (1 = negative)
+
+A run whose flag is 0 carries nothing more.
+
+Units
+=====
+
+::
+
+    s_pix -> color -> vlift (4 SRAM) -> hlift -> group -> precinct buffer (4 SRAM) -> pack -> m_cs
+                                                   |                                    ^
+                                                   +--> tally --> alloc ---- Q, R ------+
+    s_axil -> regs (axil_clk) -> configuration, copied at start of frame
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - wve
+     - top: ports, clock gates, reset synchronizers, unit wiring
+   * - wve_color
+     - input handshake and framing, line release, flush pass, color transform
+   * - wve_vlift
+     - vertical lifting with four SRAMs
+   * - wve_hlift
+     - horizontal lifting, six row streams
+   * - wve_group
+     - groups, bitplane counts, precinct buffer writes, tally updates
+   * - wve_pbuf
+     - precinct buffer: four SRAMs as a ring of banks
+   * - wve_tally
+     - 384 counters of 8 bits, two update ports, one read port a lane
+   * - wve_alloc
+     - Q and R for each precinct (ALLOC_LANES lanes)
+   * - wve_pack
+     - codestream: header, runs, padding, 64-bit output
+   * - wve_regs
+     - AXI4-Lite slave, configuration registers, configuration copy, status
+   * - wve_sram
+     - one SRAM with its read-data register
+   * - wve_clock_gate
+     - wrapper of sg13g2_slgcp_1
+   * - wve_reset_sync
+     - reset synchronizer with test bypass
+
+Input control and flush
+-----------------------
+
+wve_color counts beats (0 to 959) and lines (0 to H-1) itself. Framing flags
+are checked but do not move the count (doc/interface.rst gives the rules).
+Before the first beat of an even line n >= 4, it waits until the packer has
+read Y and Cb of precinct n/2 - 2. After line H-1 it waits in the same way
+for precinct H/2 - 2 and then runs the flush: 960 beats without input, one a
+cycle, tagged as line H. After the flush it waits until the last precinct of
+the frame has left the output before it takes the next start of frame. This
+is also when the configuration copy is taken.
+
+Precinct buffer
+---------------
+
+Precinct k puts component c in bank (3k + c) mod 4, at the band's base
+address plus the group index, 960 words a component. k counts from 0 in each
+frame, which is safe because a frame starts only after the previous one has
+been packed. Precinct k+1 leaves out the bank holding Cr of precinct k. The
+packer reads Y and Cb of precinct k before precinct k+1's first write, which
+the line release above ensures, and Cr while precinct k+1 is written.
+
+Tally
+-----
+
+The tally holds 24 x 16 counters of 8 bits, counter (b, M) counting the groups
+of band b with count M. Counts 12 to 15 cannot occur with 11-bit magnitudes,
+so synthesis removes their counters. One update port takes the bands of the
+vertical high row (0, 1, 8, 9, 16, 17), the other the rest. Each takes up to
+two groups a cycle. The allocator clears the tally after its second pass.
+
+Allocator
+---------
+
+Lane i reads bands i, i + L, i + 2L and so on, one whole band of 16 counters
+a cycle. Pass one forms each band's size under all sixteen Q at once and
+accumulates the 16 precinct sizes. Pass two forms inc_b at the chosen Q and
+sums by priority. A pass takes 24 / L cycles.
+
+Packer
+------
+
+The packer reads each group once, one a cycle, in band order, with an
+eight-group lookahead to form the run flag. The compaction shifter appends
+up to 71 bits a cycle (flag, unary count, 44 magnitude bits, signs) and emits
+one 64-bit word a cycle. Padding words follow at one a cycle.
+
+Unit interfaces
+---------------
+
+All inner ports are synchronous to clk. A pulse lasts one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - color
+     - vlift
+     - pix_valid, pix_flush, pix_beat[9:0], pix_line[10:0],
+       pix_data[1:0][2:0][9:0] (column, component; Y, Cb, Cr sign-extended)
+   * - vlift
+     - hlift
+     - vl_valid, vl_first, vl_last, vl_low[1:0][2:0][9:0],
+       vl_high[1:0][2:0][9:0] (L and H rows, sign-extended)
+   * - hlift
+     - group
+     - hl_valid[2:0][7:0], hl_coef[2:0][7:0][11:0] (component, band), one
+       coefficient a band a cycle at most, in order within the band
+   * - group
+     - pbuf
+     - wr_valid[2:0], wr_bank[2:0][1:0], wr_addr[2:0][9:0],
+       wr_data[2:0][51:0] (one port a component)
+   * - group
+     - tally
+     - tu_low_valid[1:0], tu_low_band[1:0][4:0], tu_low_count[1:0][3:0],
+       tu_high_valid[1:0], tu_high_band[1:0][4:0], tu_high_count[1:0][3:0]
+   * - group
+     - alloc
+     - tally_done, with the precinct's last tally update
+   * - tally
+     - alloc
+     - read_band[L-1:0][4:0] in, read_counts[L-1:0][15:0][7:0] out;
+       tally_clear in
+   * - alloc
+     - pack
+     - decision_valid, decision_q[3:0], decision_r[4:0]
+   * - alloc
+     - regs
+     - decision_valid, decision_cycles[5:0]
+   * - pack
+     - pbuf
+     - rd_valid, rd_bank[1:0], rd_addr[9:0]; rd_data[51:0] two cycles later
+   * - pack
+     - color
+     - yc_done (Y and Cb of a precinct read), precinct_done (last word sent)
+   * - color
+     - regs, group, pack
+     - cfg_load (start of frame taken), frame_busy
+   * - regs
+     - units
+     - cfg_enable (live), cfg_height[10:0], cfg_budget[8:0],
+       cfg_gain[23:0][2:0], cfg_priority[23:0][4:0] (frame copy)
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in func
+     - period in shift
+     - sinks
+   * - clk
+     - clk
+     - 8.9787 ns
+     - 40 ns
+     - all but the AXI4-Lite side of wve_regs; eight SRAMs
+   * - axil_clk
+     - axil_clk
+     - 17.9574 ns
+     - 40 ns
+     - AXI4-Lite side of wve_regs
+
+Both clocks come from one source, with coincident rising edges every other
+clk cycle. They are timed together, and the transfers between them are
+ordinary timed paths with no synchronizer.
+
+rst_n resets the clk domain and axil_rst_n the axil_clk domain. Both are
+active low, asserted asynchronously and released through wve_reset_sync
+(two flip-flops). The configuration registers take the released axil reset
+synchronously, so an asynchronous axil_rst_n cannot change them between the
+clk edges at which the configuration copy is taken.
+
+Clock gates (wve_clock_gate) stop the clocks of the lifting units, the
+grouping unit and tally, the allocator and the packer. The first two and the
+packer run while a frame is busy (from the start of frame to the last word of
+its last precinct), the allocator from tally_done to its decision. scan_en
+opens every gate. The SRAMs and their read-data registers are on the
+ungated clock and are idle with A_MEN low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - scan_en
+     - test_mode
+   * - func
+     - as above
+     - 0
+     - 0
+   * - shift
+     - both 25 MHz
+     - 1
+     - 1
+
+Every flip-flop is on a scan chain: 16 chains, each within one clock domain.
+test_mode bypasses the reset synchronizers.
+
+Deviations from the requirements
+================================
+
+- Eight SRAMs, not seven. Three single-port SRAMs cannot hold the vertical
+  history at two pixels a cycle: an even line must read the older high-pass
+  line, the previous even line and the odd line and write the new even line,
+  at least 214 bits a cycle against 192. The outline and the insertion budget
+  are computed for eight.
+- Magnitudes are 11 bits, not 13 (see Coefficient range).
