@@ -44,7 +44,7 @@ that covers it. A row whose cover is not yet in place says so.
        next even line 146 cycles at 6 bits per pixel, and the delay builds up.
      - serious
      - The framer takes bursts and holds a precinct; it may hold
-       m_cs_tready low for at most 64 cycles a precinct (interface
+       m_cs_tready low for at most 32 cycles a precinct (interface
        specification, Framer contract).
      - Backpressure run at 6 bits per pixel on worst-case content.
    * - R5
@@ -107,7 +107,7 @@ that covers it. A row whose cover is not yet in place says so.
        deviation, and the outline and insertion budget count eight.
      - README table of targets.
    * - F1
-     - The plan sized magnitudes at 13 bits; the largest reachable is 1,163.
+     - The plan sized magnitudes at 13 bits; the largest reachable is 1,078.
      - minor
      - 11-bit magnitudes, 12-bit coefficients; tally counts 12 to 15 are
        unreachable and removed by synthesis.
@@ -126,10 +126,10 @@ that covers it. A row whose cover is not yet in place says so.
        error bits.
      - Bad framing run.
    * - F4
-     - All-zero content at 6 bits per pixel needs 2,881 cycles of reads plus
-       308 padding words of the 3,300 of a precinct, which leaves little room
-       for codestream stalls.
+     - A flat picture at 6 bits per pixel needs 2,881 cycles of reads plus
+       353 padding words of the 3,300 of a precinct, which leaves 66 cycles
+       for the pipeline and codestream stalls.
      - minor
-     - The framer contract is 64 cycles a precinct; the packer must have no
+     - The framer contract is 32 cycles a precinct; the packer has no
        bubble between runs, bands or precincts.
      - Backpressure run; packer unit bench measures cycles a precinct.

@@ -176,23 +176,22 @@ Framer contract
 ---------------
 
 The link framer takes the codestream in bursts and holds a precinct. It may
-hold m_cs_tready low for at most 64 cycles in total between the first and the
+hold m_cs_tready low for at most 32 cycles in total between the first and the
 last word of each precinct. With input at 1080p60 line timing (a line of 960
 beats every 1,650 cycles, frames of 1,080 lines and 45 lines of vertical
 blanking) and any content and budget, the block then never lowers
 s_pix_tready when a line is due. With a framer that stalls longer the
 codestream stays correct, and the input is held between lines.
 
-The block's own schedule at 1080p60, for reference: the decision for precinct
-k comes about 1,030 cycles after the start of line 2k+2. Reading 2,880 groups
-and sending the header takes 2,881 cycles, and padding up to 308 more (an all
-zero picture at 6 bits per pixel). That leaves about 110 of the 3,300 cycles
-of a precinct, of which the contract gives 64.
+The contract follows from the packer's schedule (block specification,
+section Packer schedule): a precinct of a flat picture at 360 words takes
+3,234 of the 3,300 cycles that 1080p60 gives it.
 
 Configuration registers
 =======================
 
-AXI4-Lite, 12-bit byte addresses, 32-bit data. All responses are OKAY.
+AXI4-Lite, 12-bit byte addresses (bits 1:0 are ignored), 32-bit data. All
+responses are OKAY.
 Reads of an address that holds no register return 0, and writes to it are
 ignored. Bits not listed read as 0 and are ignored on write.
 

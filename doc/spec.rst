@@ -140,10 +140,10 @@ The bands of a component, in band order:
 Coefficient range
 -----------------
 
-The largest coefficient magnitude is 1,163 (Cb or Cr, band 6, at a frame
-edge). model/bounds.py finds it by driving each band's coefficient with the
-input that has the sign of its impulse response, at every edge position, and
-running the integer transform. Coefficients are therefore carried as 12-bit
+The largest coefficient magnitude is 1,078 (Cb or Cr, band 6, in the first
+precinct of a frame), for Y 539. model/bounds.py finds it by driving each
+band's coefficient with the input that has the sign of its impulse response,
+and by a search over the integer transform around that input. Coefficients are therefore carried as 12-bit
 two's complement values, and magnitudes as 11 bits. A group's bitplane count
 is at most 11.
 
@@ -189,8 +189,8 @@ refinement R (0 to 24). The truncation of band b is::
     T_b = max(Q - g_b - r_b, 0),   r_b = 1 if p_b < R, else 0
 
 A group of band b with count M is significant when M > T_b, and then carries
-n = M - T_b bitplanes. The gain limit of 4 makes T_b at least 11 at Q = 15,
-so the coarsest Q leaves every group with its count alone.
+n = M - T_b bitplanes. The gain limit of 4 makes T_b at least 11 at Q = 15 and R = 0, so the
+coarsest Q leaves every group with its count alone.
 
 Size bound
 ----------
@@ -355,7 +355,8 @@ Packer
 
 The packer reads each group once, one a cycle, in band order, with an
 eight-group lookahead to form the run flag. The compaction shifter appends
-up to 71 bits a cycle (flag, unary count, 44 magnitude bits, signs) and emits
+up to 61 bits a cycle (flag, 12 bits of unary count, 44 magnitude bits,
+four signs) and emits
 one 64-bit word a cycle. Padding words follow at one a cycle.
 
 Unit interfaces
@@ -473,6 +474,54 @@ ungated clock and are idle with A_MEN low.
 
 Every flip-flop is on a scan chain: 16 chains, each within one clock domain.
 test_mode bypasses the reset synchronizers.
+
+Budgets
+=======
+
+SRAM read
+---------
+
+At the slow corner the macro's clock-to-A_DOUT time is 7.27 to 7.46 ns
+(Liberty, over its input slew and load tables). With the clock period of
+8.979 ns, the setup uncertainty of 0.27 ns and a 5% late derate, the read
+leaves::
+
+    8.979 - 0.27 - 7.35 x 1.05 - 0.35 (scan flip-flop setup) = 0.64 ns
+
+for the A_DOUT wire and the clock skew between the macro and its read-data
+register. Nothing may stand between A_DOUT and that register, which is why
+the register sits in wve_sram and the bank select comes after it. Clocking
+each SRAM about 0.5 ns ahead of the registers around it adds that much to the
+read.
+
+SRAM input hold
+---------------
+
+A_DIN and A_BM need up to 1.05 ns of hold at the slow corner and A_ADDR up to
+0.85 ns (0.41 and 0.34 ns at the fast corner). A flip-flop's clock-to-Q is
+about 0.35 ns at the slow corner, so with balanced clocks each of the 140 or
+so inputs of an SRAM needs about 0.7 ns of delay cells. The early SRAM clock
+takes 0.5 ns of that, and the inputs then need about one delay cell each.
+
+Packer schedule
+---------------
+
+At 1080p60 a precinct lasts 3,300 cycles. The packer sends the header and
+reads the 2,880 groups in 2,881 cycles, and sends the padding after the last
+group at one word a cycle. The padding is longest for content whose coefficients are all zero (a flat
+mid-gray picture): every run flag is 0 and the precinct codes in 64 + 363 =
+427 bits, seven words, so at 360 words 353 padding words follow, 3,234 cycles
+in all. That leaves 66 cycles a precinct for the packer's own pipeline and
+for codestream stalls, and the framer contract takes 32 of them. Y and Cb must be read before the next even line starts:
+the decision comes about 1,030 cycles after the start of line 2k+2 and the
+1,921 reads end near cycle 2,950, against 3,300.
+
+Clock insertion
+---------------
+
+The insertion delay is at most 2.7 ns at the slow corner, from a root at the
+south opening to the eight SRAM clock pins and the registers. The farthest
+SRAM clock pin lies about 3.5 mm of wire from the root.
 
 Deviations from the requirements
 ================================
