@@ -7,28 +7,93 @@
     "rtl/wve_reset_sync.sv",
     "rtl/wve_color.sv",
     "rtl/wve_vlift.sv",
+    "rtl/wve_hlift_level.sv",
     "rtl/wve_hlift.sv",
+    "rtl/wve_group_queue.sv",
+    "rtl/wve_group_merge.sv",
+    "rtl/wve_group_component.sv",
     "rtl/wve_group.sv",
     "rtl/wve_pbuf.sv",
     "rtl/wve_tally.sv",
+    "rtl/wve_alloc_lane.sv",
     "rtl/wve_alloc.sv",
+    "rtl/wve_pack_lookahead.sv",
+    "rtl/wve_pack_field.sv",
+    "rtl/wve_pack_shifter.sv",
     "rtl/wve_pack.sv",
     "rtl/wve_regs.sv",
-    "rtl/wve.sv"
+    "rtl/wve.sv",
+    "rtl/wve_alloc_refine.sv",
+    "rtl/wve_alloc_size.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.9787, "target_ns": 8.9787},
-    {"port": "axil_clk", "period_ns": 17.9574, "target_ns": 17.9574}
+    {
+      "port": "clk",
+      "period_ns": 8.9787,
+      "target_ns": 8.9787
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 17.9574,
+      "target_ns": 17.9574
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wve_tb",
+    "files": [
+      "tb/wve_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=rates",
+      "+test=extremes",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=sticky",
+      "+test=clk_reset",
+      "+test=axil_reset",
+      "+test=config",
+      "+test=back_to_back",
+      "+test=lane",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/wve_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wve_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wve_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
