@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -euo pipefail
+netlist=$(realpath "$1")
+work=$(realpath "$(dirname "$1")")/equivalence
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# INPUTS
+# eqcheck refuses paths through the build link and inputs in its own folder, so everything is
+# copied one folder below the real working folder. The reference comes from the synthesis run, so
+# that both sides were read from the same RTL.
+synth=$(dirname "$netlist")/synth
+cp "$CELL_LIB_SLOW" "$work/in/cells.lib"
+cp "$SRAM_LIB_SLOW" "$work/in/sram.lib"
+cp -r "$synth/stages" "$work/in/stages"
+cp "$synth/reference.v" "$synth/reference.v.boxes" "$synth/findings.txt" "$work/in/"
+cp "$netlist" "$work/in/layout.v"
+
+# JOB
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/layout.v', 'in/reference.v.boxes']
+verilog_design1_top: 'wve'
+verilog_design2_top: 'wve'
+liberty_files: ['in/cells.lib', 'in/sram.lib']
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'axil_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+threads: $THREADS
+budget_wall_s: 600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+exit $status

@@ -1,0 +1,23 @@
+# SYNTHESIS
+# synthesize OUTDIR: netlist, reference and inner stages for the equivalence check
+define synthesize
+mkdir -p $(1)
+SYNTH_DIR=$(1) RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# LAYOUT
+# layout SCRIPT,IN,OUT: one stage of the layout flow from a database (or the netlist when IN is empty)
+define layout
+mkdir -p $(dir $(3)) $(FLOW)/logs
+$(if $(2),STAGE_IN=$(2)) STAGE_OUT=$(3) NETLIST=$(NETLIST) \
+  laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(FLOW)/logs/$(notdir $(3)).log 2>&1 \
+  || { tail -30 $(FLOW)/logs/$(notdir $(3)).log; exit 1; }
+tools/log_check.sh $(FLOW)/logs/$(notdir $(3)).log
+endef
+
+# EQUIVALENCE
+# equivalence NETLIST: the layout's netlist against the RTL, in the real folder under the cache
+define equivalence
+tools/equivalence.sh $(1)
+endef
