@@ -1,0 +1,29 @@
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env(CELL_LIB_SLOW)
+read_liberty $::env(SRAM_LIB_SLOW)
+
+# DESIGN
+if {[info exists ::env(STAGE_IN)]} {
+    read_db $::env(STAGE_IN)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design wve
+}
+read_sdc $::env(SDC_FUNC)
+
+# WIRES
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_dont_use $::env(DONT_USE)
+
+proc save_stage {} {
+    write_db $::env(STAGE_OUT).odb
+    write_def $::env(STAGE_OUT).def
+    write_verilog $::env(STAGE_OUT).v
+}

@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+SRAMS = {
+    "V0": "u_vlift/u_line0/u_macro",
+    "V1": "u_vlift/u_line1/u_macro",
+    "V2": "u_vlift/u_line2/u_macro",
+    "V3": "u_vlift/u_line3/u_macro",
+    "P0": "u_pbuf/u_bank0/u_macro",
+    "P1": "u_pbuf/u_bank1/u_macro",
+    "P2": "u_pbuf/u_bank2/u_macro",
+    "P3": "u_pbuf/u_bank3/u_macro",
+}
+PIN_EDGE = {"V0": "E", "V1": "E", "P2": "W", "P3": "W", "V2": "S", "P0": "S", "V3": "N", "P1": "N"}
+CORNER = {"V0": "NW", "V1": "SW", "V2": "N", "V3": "S", "P0": "N", "P1": "S", "P2": "NE", "P3": "SE"}
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+TIE_HIGH = "sg13g2_tiehi"
+PASS_THROUGH = {"A": "X"}
+
+
+# READERS
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                rects = [tuple(map(float, r)) for r in
+                         re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
+                pins[pin.group(1)] = {
+                    "direction": direction.group(1) if direction else "INPUT",
+                    "use": use.group(1) if use else "SIGNAL",
+                    "rects": rects,
+                }
+            macros[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "block": bool(re.search(r"CLASS\s+BLOCK", body)),
+                "pins": pins,
+            }
+    return macros
+
+
+def section(text, name):
+    found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    return found.group(1) if found else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    rows = []
+    for found in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        x, y, count_x, count_y, step_x, step_y = map(int, found.groups())
+        rows.append((x / units, y / units, (x + count_x * max(step_x, 1)) / units, y / units))
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", found.group(3))
+        components[found.group(1)] = {
+            "master": found.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", found.group(3))
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", found.group(3))
+        direction = re.search(r"DIRECTION\s+(\w+)", found.group(3))
+        pins[found.group(1)] = {
+            "net": found.group(2),
+            "layers": set(re.findall(r"\+\s+LAYER\s+(\S+)", found.group(3))),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "direction": direction.group(1) if direction else None,
+            "special": "+ SPECIAL" in found.group(3),
+        }
+    nets = {}
+    for entry in section(text, "NETS").split(";\n"):
+        found = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        body = found.group(2)
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0])
+        nets[found.group(1)] = {
+            "terms": [(inst, pin) for inst, pin in connections if not re.match(r"-?\d+$", inst)],
+            "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", body)),
+        }
+    special_layers = defaultdict(set)
+    for entry in section(text, "SPECIALNETS").split(";\n"):
+        found = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if found:
+            special_layers[found.group(1)] |= set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", found.group(2)))
+    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins,
+            "nets": nets, "special_layers": special_layers}
+
+
+# GEOMETRY
+def box(component, macro):
+    width, height = macro["width"], macro["height"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def transform(point, orient, width, height):
+    x, y = point
+    return {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+    }[orient]
+
+
+def pin_side(component, macro):
+    xs, ys = [], []
+    for pin in macro["pins"].values():
+        if pin["use"] != "SIGNAL":
+            continue
+        for x0, y0, x1, y1 in pin["rects"]:
+            x, y = transform(((x0 + x1) / 2, (y0 + y1) / 2), component["orient"], macro["width"], macro["height"])
+            xs.append(x)
+            ys.append(y)
+    left, bottom, right, top = box(component, macro)
+    width, height = right - left, top - bottom
+    mean_x, mean_y = sum(xs) / len(xs), sum(ys) / len(ys)
+    distances = {"W": mean_x, "E": width - mean_x, "S": mean_y, "N": height - mean_y}
+    return min(distances, key=distances.get)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def grow(rect, margin):
+    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+
+    def check(self, name, passed, text):
+        self.lines.append(f"{'PASS' if passed else 'FAIL'}  {name:<22} {text}")
+        if not passed:
+            self.failed += 1
+
+
+def netlist_area(path, cells):
+    text = open(path).read()
+    modules = dict(re.findall(r"\bmodule\s+(\S+?)\s*\((.*?)\bendmodule\b", text, re.S))
+    memo = {}
+
+    def area(module):
+        if module in memo:
+            return memo[module]
+        total = 0.0
+        for cell, _ in re.findall(r"^\s*(\\\S+|[\w$]+)\s+(\\\S+|[\w$\[\]]+)\s*\(", modules[module], re.M):
+            if cell in modules:
+                total += area(cell)
+            elif cell in cells and not cells[cell]["block"]:
+                total += cells[cell]["width"] * cells[cell]["height"]
+        memo[module] = total
+        return total
+
+    return area("wve")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist that sized the outline")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    settings = read_settings(args.config)
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    cells = read_lef([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+                      os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef")])
+    design = read_def(args.def_file)
+    components = design["components"]
+    report = Report()
+
+    # OUTLINE AND UTILIZATION
+    die = design["die"]
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]) + 3.78)
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.check("outline", abs(aspect / float(settings["ASPECT"]) - 1) < 0.005,
+                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"]
+                     for c in components.values() if cells.get(c["master"], {}).get("block"))
+    synthesized = netlist_area(args.netlist, cells)
+    sized = 100 * (synthesized + macro_area) / core_area
+    target = float(settings["UTILIZATION"])
+    frozen = settings.get("DIE_SIZE", "") != ""
+    report.check("utilization", frozen or abs(sized - target) <= 0.5,
+                 f"{sized:.1f}% from the synthesized cells (target {target:.0f}%)"
+                 + (", outline frozen" if frozen else ""))
+    placed_cells = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"]
+                       for c in components.values()
+                       if c["master"] in cells and not cells[c["master"]]["block"])
+    placed = 100 * (placed_cells + macro_area) / core_area
+    report.check("placed utilization", placed <= float(settings["MAX_PLACED_UTILIZATION"]),
+                 f"{placed:.1f}% with scan and repair (at most {settings['MAX_PLACED_UTILIZATION']}%)")
+
+    # MACROS
+    boxes = {}
+    for label, name in SRAMS.items():
+        if name not in components:
+            report.check(f"macro {label}", False, f"{name} missing")
+            continue
+        component = components[name]
+        macro = cells[component["master"]]
+        rect = box(component, macro)
+        boxes[label] = rect
+        legal = (component["status"] in ("FIXED", "FIRM")
+                 and rect[0] >= core[0] - 1e-3 and rect[1] >= core[1] - 1e-3
+                 and rect[2] <= core[2] + 1e-3 and rect[3] <= core[3] + 1e-3
+                 and all(abs(v * 200 - round(v * 200)) < 1e-6 for v in rect[:2]))
+        side = pin_side(component, macro)
+        report.check(f"macro {label}", legal and side == PIN_EDGE[label],
+                     f"{name} {component['status']} {component['orient']} at ({rect[0]:.2f}, {rect[1]:.2f}),"
+                     f" pins face {side} (expected {PIN_EDGE[label]})")
+    for a in boxes:
+        for b in boxes:
+            if a < b and overlaps(boxes[a], boxes[b]):
+                report.check("macro overlap", False, f"{a} overlaps {b}")
+    if len(boxes) == 8:
+        middle_x = (core[0] + core[2]) / 2
+        middle_y = (core[1] + core[3]) / 2
+        placement_ok = all(
+            ("N" not in CORNER[k] or boxes[k][3] > middle_y) and ("S" not in CORNER[k] or boxes[k][1] < middle_y)
+            and ("W" not in CORNER[k] or boxes[k][0] < middle_x) and ("E" not in CORNER[k] or boxes[k][2] > middle_x)
+            for k in boxes)
+        order_ok = (boxes["V2"][2] < boxes["P0"][0] and boxes["V3"][2] < boxes["P1"][0]
+                    and boxes["V0"][2] <= boxes["V2"][0] and boxes["P0"][2] <= boxes["P2"][0])
+        report.check("arrangement", placement_ok and order_ok,
+                     "V0 NW, V1 SW, V2 and P0 north, V3 and P1 south, P2 NE, P3 SE")
+
+    # KEEP-OUTS
+    halo = float(settings["SRAM_HALO"])
+    channel = float(settings["JUNCTION_CHANNEL"])
+    junctions = {}
+    if len(boxes) == 8:
+        junctions = {
+            "V0-V2": (boxes["V0"][2], boxes["V2"][1], boxes["V2"][0], boxes["V2"][3]),
+            "V1-V3": (boxes["V1"][2], boxes["V3"][1], boxes["V3"][0], boxes["V3"][3]),
+            "P0-P2": (boxes["P0"][2], boxes["P0"][1], boxes["P2"][0], boxes["P0"][3]),
+            "P1-P3": (boxes["P1"][2], boxes["P1"][1], boxes["P3"][0], boxes["P1"][3]),
+        }
+        for name, rect in junctions.items():
+            width = rect[2] - rect[0]
+            report.check(f"channel {name}", abs(width - channel) <= 0.1 * channel,
+                         f"{width:.1f} um wide (about {channel:.0f})")
+        opening = boxes["P0"][0] - boxes["V2"][2]
+        report.check("middle opening", opening > 2 * halo, f"{opening:.1f} um between the strip halves")
+    intruders = defaultdict(int)
+    for name, component in components.items():
+        macro = cells.get(component["master"])
+        if macro is None or macro["block"] or component["x"] is None:
+            continue
+        rect = box(component, macro)
+        for label, sram in boxes.items():
+            if overlaps(rect, grow(sram, halo - 0.01)):
+                intruders[f"halo {label}"] += 1
+        for label, junction in junctions.items():
+            if overlaps(rect, junction):
+                intruders[f"channel {label}"] += 1
+    report.check("keep-outs", not intruders,
+                 "no cell in a halo or junction channel" if not intruders
+                 else ", ".join(f"{n} cells in {k}" for k, n in sorted(intruders.items())))
+
+    # PINS
+    pins = design["pins"]
+    sides = {"s_pix_": "W", "m_cs_": "E", "s_axil_": "S", "scan_": "S", "test_mode": "S",
+             "clk": "S", "axil_clk": "S", "rst_n": "S", "axil_rst_n": "S"}
+    misplaced = []
+    for name, pin in pins.items():
+        if pin["special"]:
+            continue
+        expected = next((side for prefix, side in sorted(sides.items(), key=lambda s: -len(s[0]))
+                         if name == prefix or (prefix.endswith("_") and name.startswith(prefix))), None)
+        if expected is None or pin["x"] is None:
+            misplaced.append(f"{name} unplaced or unknown")
+            continue
+        x, y = pin["x"], pin["y"]
+        edge = min({"W": x - die[0], "E": die[2] - x, "S": y - die[1], "N": die[3] - y}.items(),
+                   key=lambda item: item[1])[0]
+        inside = True
+        if len(boxes) == 8:
+            if expected == "W":
+                inside = boxes["V1"][3] + halo <= y <= boxes["V0"][1] - halo
+            elif expected == "E":
+                inside = boxes["P3"][3] + halo <= y <= boxes["P2"][1] - halo
+            elif expected == "S":
+                inside = boxes["V3"][2] + halo <= x <= boxes["P1"][0] - halo
+        layer_ok = pin["layer"] == (settings["PIN_LAYER_H"] if expected in "WE" else settings["PIN_LAYER_V"])
+        if edge != expected or not inside or not layer_ok:
+            misplaced.append(f"{name} on {edge} {pin['layer']}")
+    report.check("pin sides", not misplaced,
+                 f"{sum(1 for p in pins.values() if not p['special'])} signal pins in their openings" if not misplaced
+                 else f"{len(misplaced)} misplaced, such as {', '.join(misplaced[:4])}")
+
+    # LAYERS
+    low, high = settings["SIGNAL_LAYERS"].split("-")
+    allowed = set(LAYERS[LAYERS.index(low):LAYERS.index(high) + 1]) | {"Metal1"}
+    signal_layers = set().union(*(net["layers"] for net in design["nets"].values())) if design["nets"] else set()
+    signal_layers |= {pin["layer"] for pin in pins.values() if not pin["special"] and pin["layer"]}
+    report.check("signal layers", high == "Metal5" and signal_layers <= allowed,
+                 f"router {settings['SIGNAL_LAYERS']}, used {' '.join(sorted(signal_layers)) or 'none'}")
+    supply_layers = set().union(*design["special_layers"].values()) if design["special_layers"] else set()
+    supply_pins = {name: pin["layers"] for name, pin in pins.items() if pin["special"]}
+    grid_ok = ("TopMetal2" not in supply_layers and {"Metal5", "TopMetal1"} <= supply_layers
+               and set(supply_pins) >= {"VDD", "VSS"} and all(l == {"TopMetal1"} for l in supply_pins.values()))
+    report.check("grid layers", grid_ok,
+                 f"straps on {' '.join(sorted(supply_layers))}, supply pins on "
+                 f"{' '.join(sorted(set().union(*supply_pins.values()))) if supply_pins else 'none'}")
+
+    # SCAN CHAINS
+    check_chains(design, cells, settings, report)
+
+    text = "\n".join(report.lines) + f"\n{'FAIL' if report.failed else 'PASS'}: {report.failed} of {len(report.lines)} checks failed\n"
+    print(text, end="")
+    if args.report:
+        os.makedirs(os.path.dirname(args.report), exist_ok=True)
+        open(args.report, "w").write(text)
+    sys.exit(1 if report.failed else 0)
+
+
+def check_chains(design, cells, settings, report):
+    components, nets, pins = design["components"], design["nets"], design["pins"]
+    drivers, loads = {}, defaultdict(list)
+    for net, body in nets.items():
+        for inst, pin in body["terms"]:
+            if inst == "PIN":
+                if pins.get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+                continue
+            master = cells.get(components.get(inst, {}).get("master"))
+            direction = master["pins"].get(pin, {}).get("direction", "INPUT") if master else "INPUT"
+            if direction == "OUTPUT":
+                drivers[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+    net_of = {}
+    for net, body in nets.items():
+        for inst, pin in body["terms"]:
+            net_of[(inst, pin)] = net
+
+    def is_buffer(inst):
+        master = components.get(inst, {}).get("master", "")
+        return re.match(r"sg13g2_(buf|dlygate)", master) is not None
+
+    def source(inst, pin):
+        net = net_of.get((inst, pin))
+        while net in drivers:
+            driver = drivers[net]
+            if driver[0] == "PIN":
+                return driver
+            master = components[driver[0]]["master"]
+            if is_buffer(driver[0]):
+                net = net_of.get((driver[0], "A"))
+            elif master.startswith("sg13g2_inv"):
+                net = net_of.get((driver[0], "A"))
+            elif master.startswith("sg13g2_slgcp"):
+                net = net_of.get((driver[0], "CLK"))
+            else:
+                return driver
+        return None
+
+    def gates_scan_out(inst):
+        master = components.get(inst, {}).get("master", "")
+        if not master.startswith("sg13g2_and2"):
+            return False
+        outputs = followers(net_of.get((inst, "X")))
+        return any(i == "PIN" and p.startswith("scan_out") for i, p in outputs)
+
+    def followers(net):
+        found = []
+        for inst, pin in loads.get(net, []):
+            if inst != "PIN" and (is_buffer(inst) or (pin == "A" and gates_scan_out(inst))):
+                found += followers(net_of.get((inst, "X")))
+            else:
+                found.append((inst, pin))
+        return found
+
+    flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    plain = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
+    domain = {name: source(name, "CLK") for name in flops}
+    enable_ok = sum(1 for name in flops if source(name, "SCE") == ("PIN", "scan_en"))
+    chains = int(settings["SCAN_CHAINS"])
+    seen, lengths, problems = set(), [], []
+    for index in range(chains):
+        start = pins.get(f"scan_in[{index}]")
+        if start is None:
+            problems.append(f"scan_in[{index}] missing")
+            continue
+        net, chain, clock = start["net"], [], None
+        while True:
+            nexts = [(i, p) for i, p in followers(net) if p == "SCD" or (i == "PIN" and p.startswith("scan_out"))]
+            if len(nexts) != 1:
+                problems.append(f"chain {index} forks or stops after {len(chain)} flops")
+                break
+            inst, pin = nexts[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends at {pin}")
+                break
+            if inst in seen:
+                problems.append(f"chain {index} revisits {inst}")
+                break
+            seen.add(inst)
+            chain.append(inst)
+            clock = clock or domain[inst]
+            if domain[inst] != clock:
+                problems.append(f"chain {index} mixes clocks at {inst}")
+            net = net_of.get((inst, "Q"))
+        if chain:
+            last_data = drivers.get(net_of.get((chain[-1], "D")))
+            if last_data and components.get(last_data[0], {}).get("master") == TIE_HIGH:
+                problems.append(f"chain {index} ends on a synchronizer's first stage")
+        lengths.append(len(chain))
+    missing = len(flops - seen)
+    passed = not problems and missing == 0 and not plain and enable_ok == len(flops) and len(flops) > 0
+    text = (f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+            f"{len(seen)} of {len(flops)} scan flops stitched, {len(plain)} plain flops, "
+            f"{enable_ok} on scan_en")
+    if problems:
+        text += "; " + "; ".join(problems[:4])
+    report.check("scan chains", passed, text)
+
+
+if __name__ == "__main__":
+    main()
