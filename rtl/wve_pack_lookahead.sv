@@ -93,8 +93,21 @@ module wve_pack_lookahead
     end
   end
 
+  // The pointer never passes the last entry, but a plain index would leave the
+  // unused codes undefined, so they read zero and every tool sees one value.
+  logic [ENTRY_BITS-1:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head_entry = entries[i];
+      end
+    end
+  end
+
   assign {head_magnitudes, head_signs, head_planes, head_run_first, head_run_last,
-          head_precinct_first, head_precinct_last} = entries[read_pointer];
+          head_precinct_first, head_precinct_last} = head_entry;
   assign head_present = occupancy != '0;
 
   // RUN FLAGS
