@@ -96,8 +96,9 @@ that covers it. A row whose cover is not yet in place says so.
      - At L = 3 with the eight highest ranks on one lane, a sum in rank order
        as lanes deliver takes 14 cycles and lands at cycle 28 to 31 of 32.
      - minor
-     - Increases go into a 24-entry register at each band's rank, and a
-       running sum follows, all inside the deadline.
+     - R is found one bit a cycle from the increases, by priority, so the
+       lanes' order does not matter; the decision comes in cycle 29 of 32
+       at L = 3.
      - Bench run with those priorities; decision_cycles_max at most 32;
        deadline assertion in wve_alloc.
    * - R12

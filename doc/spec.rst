@@ -346,9 +346,27 @@ Allocator
 ---------
 
 Lane i reads bands i, i + L, i + 2L and so on, one whole band of 16 counters
-a cycle. Pass one forms each band's size under all sixteen Q at once and
-accumulates the 16 precinct sizes. Pass two forms inc_b at the chosen Q and
-sums by priority. A pass takes 24 / L cycles.
+a cycle, so a pass over the tally takes 24 / L cycles (ALLOC_LANES = L, 3 in
+the product).
+
+- Pass one: each lane adds its band's counts, moved up by the band's gain,
+  into one shared histogram of the precinct. Since T_b = max(Q - g_b, 0), the
+  count of band b at M lands at M + g_b, and one suffix-sum unit then gives
+  the precinct bound for all sixteen Q at once. Bands whose truncation stops
+  at 0 (Q < g_b) get a correction for Q = 0 to 3. Q is the smallest value
+  whose bound fits.
+- Pass two: each lane forms inc_b at that Q. R is then found one bit a cycle,
+  from the most significant down: a candidate r keeps its bit when the bound
+  at Q plus the sum of inc_b over the bands with p_b < r fits.
+
+At L = 3 the decision comes in cycle 29 after tally_done and the tally is
+cleared in cycle 30; at L = 4 in cycles 25 and 26. A per-lane size unit with
+a ranked running sum, as first planned, gave the same results at 39,000 to
+40,000 cells against 17,500 for this structure.
+
+The widths follow from the largest figures: a band's bound is at most
+14,430 bits (14 bits), a precinct's at most 173,227 (18 bits), and inc_b at
+most 2,160 (12 bits).
 
 Packer
 ------
@@ -522,6 +540,95 @@ Clock insertion
 The insertion delay is at most 2.7 ns at the slow corner, from a root at the
 south opening to the eight SRAM clock pins and the registers. The farthest
 SRAM clock pin lies about 3.5 mm of wire from the root.
+
+Size and outline
+================
+
+The first synthesis of the full RTL at the slow corner (run 3, record First
+placement) gave these counts, with registers kept one for one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - plan
+   * - u_alloc (three lanes)
+     - 19,951
+     - 2,009
+     - 7,500
+   * - u_tally
+     - 10,203
+     - 2,112
+     - 8,000
+   * - u_group
+     - 10,048
+     - 2,513
+     - 3,000
+   * - u_hlift
+     - 7,138
+     - 1,320
+     - 6,000
+   * - u_pack
+     - 6,722
+     - 1,161
+     - 3,000
+   * - u_vlift
+     - 3,689
+     - 1,418
+     - 2,500
+   * - u_regs
+     - 1,891
+     - 451
+     - 1,500
+   * - u_pbuf
+     - 1,211
+     - 212
+     -
+   * - u_color
+     - 638
+     - 185
+     -
+   * - top, clock gates, synchronizers
+     - 324
+     - 4
+     -
+   * - total
+     - 61,815
+     - 11,385
+     - about 36,000
+
+ALLOC_LANES is 3. Four lanes gave 63,906 cells (about 2,100 a lane) and
+shorten the decision from 29 to 25 cycles, which the 32-cycle deadline does
+not need, so three lanes come nearest the planned size. The design is about
+twice the requirements' estimate of 31,000 cells. The largest excesses are
+the allocator's size unit, the band buffers of the grouping unit (about
+1,600 bits with load enables) and the packer's twelve-entry lookahead.
+
+The outline follows from 46% utilization (standard-cell area plus SRAM area
+over the core) at an aspect of 1.3 to 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cell area
+     - 1,023,547 um2
+   * - SRAM area
+     - 2,111,569 um2 (eight macros)
+   * - core
+     - 2,980.80 x 2,286.90 um (6,816,792 um2)
+   * - die
+     - 3,000.96 x 2,309.58 um
+   * - utilization at the floorplan
+     - 46.0%
+   * - utilization after placement
+     - 49.3% (scan flip-flops and repair buffers)
+
+The middle opening between the strip SRAMs is 579 um and the four junction
+channels are 80 um each. The outline is fixed at RTL freeze.
 
 Deviations from the requirements
 ================================
