@@ -84,6 +84,11 @@ SRAM n mod 4, word b for beat b.
 - After line H-1 the flush emits the last precinct with x[H-2] standing in
   for x[H]. It reads D[H-3] (not when H = 2), x[H-2] and D[H-1].
 
+Back-to-back lines would give one SRAM two accesses in a cycle unless the
+accesses are ordered: the writes of an even line and the reads of an odd
+line happen one cycle after the beat, and the writes of an odd line, the
+reads of an even line and the flush reads three cycles after it.
+
 Every SRAM has at most one access a cycle. The vertical unit emits a precinct
 at the rate of its input, two columns a cycle.
 
@@ -492,6 +497,81 @@ ungated clock and are idle with A_MEN low.
 
 Every flip-flop is on a scan chain: 16 chains, each within one clock domain.
 test_mode bypasses the reset synchronizers.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.3 wide to 1 high. A strip of four SRAMs is
+3,138 um wide and does not fit across the core, so the SRAMs sit in two
+strips with their ends turned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - SRAM
+     - instance
+     - pin edge faces
+   * - north-west corner, turned
+     - V0
+     - u_vlift/u_line0/u_macro
+     - east
+   * - south-west corner, turned
+     - V1
+     - u_vlift/u_line1/u_macro
+     - east
+   * - north strip, west
+     - V2
+     - u_vlift/u_line2/u_macro
+     - south
+   * - south strip, west
+     - V3
+     - u_vlift/u_line3/u_macro
+     - north
+   * - north strip, east
+     - P0
+     - u_pbuf/u_bank0/u_macro
+     - south
+   * - south strip, east
+     - P1
+     - u_pbuf/u_bank1/u_macro
+     - north
+   * - north-east corner, turned
+     - P2
+     - u_pbuf/u_bank2/u_macro
+     - west
+   * - south-east corner, turned
+     - P3
+     - u_pbuf/u_bank3/u_macro
+     - west
+
+About 150 pins of each turned SRAM face the end of the strip SRAM beside it,
+so each of the four junctions has a channel of 80 um kept free of logic.
+Every SRAM has a halo. The middle opening between the strip halves holds the
+tally, the allocator and the register file, and the south pins and the clock
+root use it. Color transform and vertical lifting lie to the west, the
+horizontal lifting and grouping toward the middle, and the packer to the
+east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - s_pix_*
+     - west, between V0 and V1
+   * - m_cs_*
+     - east, between P2 and P3
+   * - s_axil_*, scan_*, test_mode, clocks and resets
+     - south, in the middle opening
+
+Signals are routed on Metal2 to Metal5. Metal1 to Metal4 are blocked over the
+SRAMs, so only Metal5 crosses them. The power grid uses Metal5 (horizontal)
+and TopMetal1 (vertical), with the VDD and VSS pins on TopMetal1. Metal5
+straps cross the Metal4 supply bars of the strip SRAMs. On a turned SRAM
+those bars run east to west, parallel to Metal5, so the TopMetal1 pitch is
+set so that a VDD strap lies over the short VDD bars of each turned SRAM and
+connects to them by via stacks. TopMetal2 is left to the chip.
 
 Budgets
 =======
