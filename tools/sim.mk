@@ -1,0 +1,35 @@
+# SIMULATION
+VERIF ?= build/verif
+VERIF_THREADS ?= 3
+SCAN_NETLIST ?= $(FLOW)/3_3_place.v
+SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v \
+  $(SIM_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# A run of several plusargs is kept as one word, with commas between them.
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: xcheck scan-shift bench-4state
+
+xcheck:
+	THREADS=$(VERIF_THREADS) tools/xcheck.sh $(VERIF)/xcheck
+
+# The netlist is given, not built, so that a routed or ECO netlist can be shifted as well.
+scan-shift:
+	test -f $(SCAN_NETLIST) || { echo "scan-shift: $(SCAN_NETLIST) is missing (make place)"; exit 1; }
+	THREADS=$(VERIF_THREADS) tools/scan_shift.sh $(SCAN_NETLIST) $(VERIF)/scan
+
+bench-4state:
+	mkdir -p $(VERIF)/bench_4state
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	  log=$(VERIF)/bench_4state/$$name.log; \
+	  code=0; \
+	  timeout 600 poppy sim --top wve_tb --seed 1 --threads 1 --build-threads $(VERIF_THREADS) -nospecify \
+	    $(SIM_MODELS) $(RTL_FILES) tb/wve_tb.sv $${run//,/ } > $$log 2>&1 || code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$name: pass"; \
+	  else echo "$$name: FAIL (exit $$code), see $$log"; status=1; fi; \
+	done; \
+	exit $$status
