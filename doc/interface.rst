@@ -286,9 +286,11 @@ Where requests meet
 - A write whose axil_clk edge coincides with the clk edge that takes a start
   of frame is not in that frame's copy. A write during a frame changes
   nothing until the next start of frame.
-- An error event in the same clk cycle as a clear of its bit: the bit stays
-  set. A decision in the same clk cycle as a clear of DECISION_MAX: the
-  register holds that decision's time.
+- A write that clears ERROR bits or DECISION_MAX acts at the clk edge after
+  the axil_clk edge that takes it, so a read taken at the next axil_clk edge
+  returns the cleared value. An error event at that clk edge keeps its bit
+  set, and a decision at that edge leaves DECISION_MAX at that decision's
+  time.
 - ERROR, DECISION_MAX and STATUS are held in the clk domain and read through
   the synchronous path, so an event of one clk cycle is never lost.
 
