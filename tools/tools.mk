@@ -7,11 +7,12 @@ SYNTH_DIR=$(1) RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl > $(1)/synth.log
 endef
 
 # LAYOUT
-# layout SCRIPT,IN,OUT: one stage of the layout flow from a database (or the netlist when IN is empty)
+# layout SCRIPT,IN,OUT[,ENV[,THREADS]]: one stage of the layout flow from a database (or the
+# netlist when IN is empty), with extra environment settings and its own thread count
 define layout
 mkdir -p $(dir $(3)) $(FLOW)/logs
-$(if $(2),STAGE_IN=$(2)) STAGE_OUT=$(3) NETLIST=$(NETLIST) \
-  laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(FLOW)/logs/$(notdir $(3)).log 2>&1 \
+$(if $(2),STAGE_IN=$(2)) STAGE_OUT=$(3) NETLIST=$(NETLIST) TOOL_HOOKS=tools/hooks.tcl $(4) \
+  laypnr -no_init -no_splash -threads $(or $(5),$(THREADS)) -exit $(1) > $(FLOW)/logs/$(notdir $(3)).log 2>&1 \
   || { tail -30 $(FLOW)/logs/$(notdir $(3)).log; exit 1; }
 tools/log_check.sh $(FLOW)/logs/$(notdir $(3)).log
 endef
