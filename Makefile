@@ -4,15 +4,21 @@ SHELL := bash
 
 include flow/config.mk
 include tools/tools.mk
+include tools/sim.mk
 
 FLOW ?= build/flow
 PYTHON ?= /usr/bin/python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST := $(FLOW)/synth/wve.v
 PLACED := $(FLOW)/3_3_place
+FINAL := $(FLOW)/6_final
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
+GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 LAYOUT_DEPS := flow/setup.tcl flow/config.mk $(SDC_FUNC)
 
-.PHONY: all synth floorplan place clock congestion ci flow-ci check-floorplan equivalence early image clean-flow FORCE
+.PHONY: all synth floorplan place clock groute route final gds signoff signoff-quick congestion ci flow-ci \
+  check-floorplan equivalence early image clean-flow FORCE
 
 all: place
 
@@ -56,10 +62,58 @@ $(PLACED).odb: $(FLOW)/3_2_stitch.odb $(LAYOUT_DEPS) flow/detail_place.tcl
 place: $(PLACED).odb
 
 # CLOCK TREE
-$(FLOW)/4_1_clock.odb: $(PLACED).odb $(LAYOUT_DEPS) flow/clock.tcl
-	$(call layout,flow/clock.tcl,$<,$(FLOW)/4_1_clock)
+# Stages from the tree on time the slow and fast corners together, on the router's thread count.
+CORNER_ENV := CORNERS="slow fast" THREADS=$(ROUTE_THREADS)
+TREE_ENV := $(CORNER_ENV) CLOCK_TREE_BUILT=1
 
-clock: $(FLOW)/4_1_clock.odb
+$(FLOW)/4_1_clock.odb: $(PLACED).odb $(LAYOUT_DEPS) flow/clock.tcl
+	$(call layout,flow/clock.tcl,$<,$(FLOW)/4_1_clock,$(CORNER_ENV),$(ROUTE_THREADS))
+	$(PYTHON) scripts/insertion_delay.py --def $(FLOW)/4_1_clock.def --sdc $(SDC_FUNC) \
+	  --limit $(INSERTION_LIMIT) --report $(FLOW)/reports/insertion_4_1_clock.rpt
+
+$(FLOW)/4_2_shift.odb: $(FLOW)/4_1_clock.odb $(LAYOUT_DEPS) flow/shift_hold.tcl constraints/wve_shift.sdc
+	$(call layout,flow/shift_hold.tcl,$<,$(FLOW)/4_2_shift,$(TREE_ENV) STAGE_SDC=constraints/wve_shift.sdc,$(ROUTE_THREADS))
+
+clock: $(FLOW)/4_2_shift.odb
+
+# ROUTING
+$(FLOW)/5_1_groute.odb: $(FLOW)/4_2_shift.odb $(LAYOUT_DEPS) flow/global_route.tcl
+	$(call layout,flow/global_route.tcl,$<,$(FLOW)/5_1_groute,$(TREE_ENV),$(ROUTE_THREADS))
+
+$(FLOW)/5_2_route.odb: $(FLOW)/5_1_groute.odb $(LAYOUT_DEPS) flow/detail_route.tcl
+	$(call layout,flow/detail_route.tcl,$<,$(FLOW)/5_2_route,$(TREE_ENV),$(ROUTE_THREADS))
+
+groute: $(FLOW)/5_1_groute.odb
+
+route: $(FLOW)/5_2_route.odb
+
+# ECO AND FINAL
+# The ECO stage changes the routed database only where it fails timing.
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route.odb $(LAYOUT_DEPS) flow/eco.tcl
+	$(call layout,flow/eco.tcl,$<,$(FLOW)/5_3_eco,$(TREE_ENV),$(ROUTE_THREADS))
+
+$(FINAL).odb: $(FLOW)/5_3_eco.odb $(LAYOUT_DEPS) flow/final.tcl
+	$(call layout,flow/final.tcl,$<,$(FINAL),$(TREE_ENV),$(ROUTE_THREADS))
+	$(PYTHON) scripts/insertion_delay.py --def $(FINAL).def --sdc $(SDC_FUNC) --spef $(FINAL).spef \
+	  --limit $(INSERTION_LIMIT) --report $(FLOW)/reports/insertion_final.rpt
+
+final: $(FINAL).odb
+
+$(FINAL).gds: $(FINAL).odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	  --gds $(CELL_GDS) $(SRAM_GDS) --map $(GDS_MAP) --top wve --out $@ > $(FLOW)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
+
+gds: $(FINAL).gds
+
+# SIGN-OFF
+# A whole run from a clean build folder: layout to GDS, then every check in both modes.
+signoff: clean-flow
+	$(MAKE) gds image
+	signoff run signoff/wve.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+signoff-quick: $(FINAL).gds
+	signoff run signoff/wve.toml --only slack,electrical --out build/signoff/quick
 
 congestion: $(PLACED).odb flow/congestion.tcl
 	$(call layout,flow/congestion.tcl,$<,$(FLOW)/3_4_congestion)
@@ -82,16 +136,16 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 bench:
-	signoff run signoff/wve.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/wve.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: model-test bench flow-ci check-floorplan equivalence early
+ci: model-test bench xcheck flow-ci check-floorplan equivalence early scan-shift
 
 # PICTURE
 image: doc/layout.png
 
 # The viewer draws cells only on a large picture, so it is reduced to 16 colours afterwards.
-doc/layout.png: $(PLACED).odb scripts/layout_image.tcl scripts/png_note.py
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def LAYOUT_PNG=$(FLOW)/layout.png \
+doc/layout.png: $(FINAL).odb scripts/layout_image.tcl scripts/png_note.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def LAYOUT_PNG=$(FLOW)/layout.png \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW)/logs/image.log; exit 1; }
 	convert $(FLOW)/layout.png -resize 800x -colors 16 PNG8:$@

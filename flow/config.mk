@@ -5,6 +5,13 @@ export CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 export CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+export CELL_LIB_TYPICAL := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIB_TYPICAL := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+export CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_FAST := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+export CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
 export SRAM_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 export SITE := CoreSite
 
@@ -52,7 +59,10 @@ export CLOCK_ROOT_BUFFER := sg13g2_buf_16
 export CLOCK_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_CLUSTER_SIZE := 8
 export CLOCK_CLUSTER_DIAMETER := 60
+# Hold into the SRAM inputs needs the margin at both corners.
 export HOLD_MARGIN := 0.1
+export INSERTION_LIMIT := 2.7
+export SRAM_CLOCK_LEAD := 0.5
 
 # GLOBAL ROUTE
 # Metal2 takes most of the pin access, so it keeps the largest reserve.
@@ -60,3 +70,16 @@ export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # SCAN
 export SCAN_CHAINS := 16
+
+# ROUTING
+# Repair on routed wires keeps these shares of the slew and load limits, in percent.
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 20
+export ROUTE_THREADS := 8
+export ROUTE_BOTTOM := Metal1
+export ROUTE_TOP := Metal5
+export RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ANTENNA_CELL := sg13g2_antennanp
+# Diodes go on nets above 70% of an antenna limit.
+export ANTENNA_MARGIN := 30

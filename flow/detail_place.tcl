@@ -2,10 +2,84 @@ source flow/setup.tcl
 set reports [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $reports
 
+# TIE CELLS
+# Timing-driven placement grows buffer and inverter trees behind the tie cells, some of them
+# across the die to the SRAMs' BIST pins, where their slew breaks the SRAM's limit. Every constant
+# SRAM input gets a tie cell of its own beside it, and branches left without loads are removed.
+set block [ord::get_db_block]
+set tie_masters [dict create 0 [[ord::get_db] findMaster sg13g2_tielo] 1 [[ord::get_db] findMaster sg13g2_tiehi]]
+set tie_outputs [dict create 0 L_LO 1 L_HI]
+
+proc constant_value {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    switch -regexp -- $master {
+        {^sg13g2_tielo$} { return 0 }
+        {^sg13g2_tiehi$} { return 1 }
+        {^sg13g2_buf_\d+$} { return [constant_value [[[$driver getInst] findITerm A] getNet]] }
+        {^sg13g2_inv_\d+$} {
+            set value [constant_value [[[$driver getInst] findITerm A] getNet]]
+            return [expr {$value eq "" ? "" : 1 - $value}]
+        }
+    }
+    return ""
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        lappend srams $inst
+    }
+}
+set index 0
+set removed 0
+foreach inst $srams {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set value [constant_value $net]
+        if {$value eq ""} {
+            continue
+        }
+        $term disconnect
+        set tie [odb::dbInst_create $block [dict get $tie_masters $value] "sram_tie_$index"]
+        set tie_net [odb::dbNet_create $block "sram_tie_net_$index"]
+        [$tie findITerm [dict get $tie_outputs $value]] connect $tie_net
+        $term connect $tie_net
+        lassign [$term getAvgXY] found x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr index
+
+        while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set driver [[$net getFirstOutput] getInst]
+            set input [$driver findITerm A]
+            set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            if {$upper eq "NULL"} {
+                break
+            }
+            set net $upper
+        }
+    }
+}
+puts "SRAM inputs given their own tie cells: $index, cells removed behind them: $removed"
+
 # REPAIR
+# Both modes hold the scan ports by case analysis, which hides them from port buffering and from
+# repair, although they switch while shifting. The case is lifted here and the SDC read again.
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+read_sdc $::env(SDC_FUNC)
 
 # LEGAL PLACEMENT
 detailed_placement

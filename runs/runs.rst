@@ -7,7 +7,10 @@ is at the slow corner (1.08 V, 125 C) in func, with scan flip-flops, clock gates
 derates and the clock uncertainty, on estimated wires and ideal clocks. Area is the placed
 standard-cell area, scan and repair buffers included, without the eight SRAMs
 (2,111,569 um2). Clocks are ideal up to detailed placement and propagated after the tree.
-No run has reached detailed routing, so there is no DRC count yet.
+From run 8 on, slack is the sign-off command's on the extracted layout (setup at the slow
+corner, hold at the fast corner, worst of func and shift), overflow is that left after global
+route, and DRC is the router's violation count after detailed routing, with the sign-off
+checks' own counts in the records.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +96,88 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 1,280,896
      - `clock tree <clock_tree.rst>`_
 
+   * - 8
+     - same, scan ports buffered in shift only
+     - GDS, sign-off run stopped in DRC
+     - +0.179
+     - 0.00
+     - +0.111
+     - 0
+     - 0
+     - 1,290,895
+     - `routed layout <routed_layout.rst>`_
+   * - 9
+     - placement of run 8, no clock tree
+     - insertion check on a bad input
+     -
+     -
+     -
+     -
+     -
+     -
+     - `insertion check <insertion_check.rst>`_
+   * - 10
+     - same, SRAM clock taps, scan ports buffered
+     - GDS, quick sign-off
+     - +0.446
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 1,288,859
+     - `routed layout <routed_layout.rst>`_
+   * - 11
+     - same, SRAM tie cells, routed repair margins
+     - GDS after the ECO, sign-off run stopped in DRC
+     - +0.097
+     - 0.00
+     - +0.139
+     - 0
+     - 0
+     - 1,307,662
+     - `routed layout <routed_layout.rst>`_
+   * - 12
+     - same, larger margins, antenna diodes after routing
+     - GDS after the ECO, quick sign-off
+     - +0.034
+     - 0.00
+     - +0.135
+     - 0
+     - 0
+     - 1,307,999
+     - `routed layout <routed_layout.rst>`_
+   * - 13
+     - same, diodes at the SRAM inputs
+     - GDS after the ECO, quick sign-off
+     - +0.061
+     - 0.00
+     - +0.136
+     - 0
+     - 0
+     - 1,311,815
+     - `routed layout <routed_layout.rst>`_
+   * - 14
+     - same, ``make signoff`` from a clean build folder
+     - whole sign-off, SIGNOFF FAIL (structure, routing, record)
+     - +0.061
+     - 0.00
+     - +0.136
+     - 0
+     - 0 (sign-off 1)
+     - 1,311,815
+     - `sign-off run <signoff_run.rst>`_
+   * - 15
+     - same build, sign-off with ``--record``
+     - whole sign-off, SIGNOFF OPEN (structure, routing)
+     - +0.061
+     - 0.00
+     - +0.136
+     - 0
+     - 0 (sign-off 1)
+     - 1,311,815
+     - `sign-off run <signoff_run.rst>`_
+
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
-at the slow corner, and hold repair belongs after the tree. The clock-tree stage (``make
-clock``) is a first trial and is not part of CI.
+at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
+(``make clock``, ``make route``, ``make gds``) are not part of CI; ``make signoff`` runs them
+from a clean build folder.
