@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reviewers with no part in it,
 working concrete cases through it. R1 to R12 are their findings. F1 to F4 were
 found while the specification was written. Each row names the test or run
-that covers it. A row whose cover is not yet in place says so.
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -83,15 +83,15 @@ that covers it. A row whose cover is not yet in place says so.
      - minor
      - Configuration registers take the released axil reset synchronously.
      - axil_rst_n at each clk phase around a start of frame; four-state
-       simulation after reset (not yet run).
+       check of the control outputs after reset (make xcheck).
    * - R10
      - The cell split and the SRAM hold estimate were low: the tally alone
        needs about 7,700 cells and the SRAM inputs about 1 ns of hold.
      - minor
      - Split corrected; SRAM clocks tapped ahead of the registers around
        them; the first synthesis sets ALLOC_LANES.
-     - First synthesis count by unit; routed hold report at the SRAM inputs
-       (not yet run).
+     - First synthesis count by unit; hold at the SRAM inputs in the
+       sign-off run (run 14, +0.136 ns worst hold over all modes).
    * - R11
      - At L = 3 with the eight highest ranks on one lane, a sum in rank order
        as lanes deliver takes 14 cycles and lands at cycle 28 to 31 of 32.

@@ -710,6 +710,14 @@ over the core) at an aspect of 1.3 to 1:
 The middle opening between the strip SRAMs is 579 um and the four junction
 channels are 80 um each. The outline is fixed at RTL freeze.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ea6fc6f, the RTL of the routed layout and of the
+whole sign-off runs 14 and 15. The outline above is fixed with it. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
+
 Deviations from the requirements
 ================================
 
