@@ -28,8 +28,9 @@ export DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g
 export UTILIZATION := 46
 export ASPECT := 1.3
 export CORE_MARGIN := 10
-# A frozen outline as "width height" of the die in um; empty sizes the die from the netlist.
-export DIE_SIZE ?=
+# The outline was sized from the first full netlist and is frozen with the RTL. Empty sizes
+# the die from the netlist again.
+export DIE_SIZE ?= 3000.96 2309.58
 export MAX_PLACED_UTILIZATION := 60
 export SRAM_HALO := 20
 export JUNCTION_CHANNEL := 80
