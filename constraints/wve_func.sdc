@@ -56,14 +56,23 @@ set_output_delay {*}$axil_edge -max 9.0 $axil_outputs
 set_output_delay {*}$axil_edge -min 0.0 $axil_outputs
 
 # RESETS
-# rst_n asserts asynchronously and is released through its synchronizer, so only its wire to the
-# synchronizer is bounded.
+# Each reset port is asynchronous. Its synchronizer samples it like any other input, so only
+# the wire to the first stage is bounded, and no removal check applies. The input delay only
+# gives that stage's data pin a clock to be checked against.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]
-# No removal check applies to the asynchronous assertion of rst_n.
 set_false_path -hold -from [get_ports rst_n]
 
-# axil_rst_n asserts asynchronously and is released through its own synchronizer, so only its wire
-# to the synchronizer is bounded.
+set_input_delay 0.0 -clock axil_clk [get_ports axil_rst_n]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports axil_rst_n]
-# No removal check applies to the asynchronous assertion of axil_rst_n.
 set_false_path -hold -from [get_ports axil_rst_n]
+
+# A reset port also forces the ready and valid outputs of its side low, at once and whatever the
+# clock. Each such path must take less than one period of that side's clock, so its bound is
+# the period plus the port's output delay.
+set_max_delay -ignore_clock_latency [expr {8.9787 + 4.0}] -from [get_ports rst_n] \
+    -to [get_ports s_pix_tready]
+set_max_delay -ignore_clock_latency [expr {8.9787 + 3.6}] -from [get_ports rst_n] \
+    -to [get_ports m_cs_tvalid]
+set_max_delay -ignore_clock_latency [expr {17.9574 + 9.0}] -from [get_ports axil_rst_n] \
+    -to [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]

@@ -153,16 +153,51 @@ the frame.
   CTRL.ENABLE is 1, starts a frame as beat 0 of line 0, and the configuration
   copy is taken from the registers at that clk edge. Every other beat taken
   while idle is dropped, without an error.
-- In a frame every beat taken is the next beat of the frame. s_pix_tlast must
-  be high on beat 959 of each line and low elsewhere, and s_pix_tuser must be
-  low on every beat but the first. A beat that breaks either rule sets
-  ERROR.LINE_LENGTH or ERROR.START_OF_FRAME and is still counted, so a frame
-  always has HEIGHT lines of 960 beats.
+- In a frame every beat taken with s_pix_tuser low is the next beat of the
+  frame. s_pix_tlast must be high on beat 959 of each line and low elsewhere.
+  A beat that breaks this rule sets ERROR.LINE_LENGTH and is still counted,
+  so lines stay 960 beats long.
 - s_pix_tready never falls within a line. It is low before the first beat of
   an even line n >= 4 until the packer has read Y and Cb of precinct n/2 - 2
   from the precinct buffer, and after the last line of a frame until the frame's last
   precinct has been sent. Then the block is idle again.
 - s_pix_tvalid may be low at any beat, in a line or between lines.
+
+Early start of frame
+--------------------
+
+A beat with s_pix_tuser high taken inside a frame (after its first beat) is
+an early start of frame, as when the source changes mode or the receiver is
+reset. It sets ERROR.START_OF_FRAME, is not coded, and ends the frame short.
+With n whole lines taken and j beats of line n taken before it:
+
+- The frame ends with n/2 precincts (rounded down), each exactly BUDGET words
+  long, and HEIGHT is not changed. A frame of fewer than two whole lines
+  ends with no precinct.
+- If n is even and at least 2, precinct n/2 - 1 also needs line n. Its
+  beats j to 959 are taken from line n - 2, as the bottom of a full frame is
+  (with j = 0 the frame is coded as a frame of height n). s_pix_tready is low
+  for the 960 - j cycles that this takes.
+- The block becomes idle once the last of these precincts has been sent, and
+  drops beats until the next start of frame. The frame that the early beat
+  began is therefore not coded, and the one after it is.
+
+Line pacing
+-----------
+
+At 1080p60 the block keeps s_pix_tready high whenever a line is due,
+provided that each line's 960 beats arrive within 1,200 cycles of its first
+beat and the framer keeps the contract below. The limit follows from the
+packer schedule (block specification, section Packer schedule): precinct
+k's decision comes about 70 cycles after the last beat of line 2k+2, and the
+1,921 reads of its Y and Cb, plus 32 cycles of framer stall, must end before
+line 2k+4 is due, 3,300 cycles after line 2k+2 began.
+
+A receiver that passes pixels on as they come (148.5 Mpixel/s, two beats in
+three cycles, 1,440 cycles a line) must therefore buffer each line and send
+it in a burst, which takes a FIFO of at least 160 beats (7,680 bits). With
+such pacing and no buffer, s_pix_tready is low for up to about 160 cycles at
+the start of each even line from line 4 on, and the codestream stays correct.
 
 Codestream output
 =================
@@ -254,9 +289,15 @@ ignored. Bits not listed read as 0 and are ignored on write.
      - RW
      - 4:0
      - b
-     - refinement priority of band b (0 to 23), 0 refined first
+     - refinement priority of band b, 0 refined first; bands of equal value
+       are refined together
 
 GAIN resets to 1, 0, 1, 2, 2, 3, 3, 4 for bands 0 to 7 of each component.
+
+Any values of GAIN and PRIORITY code every precinct at exactly BUDGET words.
+PRIORITY values need not be distinct, so a set left half changed when a
+frame starts (after the first of the two writes that swap two bands) is
+coded as it stands.
 
 A write applies byte lane i of wdata where wstrb[i] is 1, and keeps the
 register's other bytes; the limits then apply to the merged value. ERROR
@@ -298,20 +339,29 @@ Resets
 ======
 
 Each reset acts on its own domain alone, and the other domain keeps running.
+A reset port forces the ready and valid outputs of its side low at once,
+while the port is low. The domain itself enters reset at the second edge of
+its clock after the port falls, every register at the same edge, and leaves
+it at the second edge after the port rises. A reset must therefore stay low
+for at least two cycles of its clock. Because the reset of a domain starts
+and ends at its own clock edge, a register that the other domain reads
+changes only at that edge.
 
-rst_n low (asynchronously): s_pix_tready and m_cs_tvalid fall. The frame in
-progress is dropped, the codestream stops where it is (possibly inside a
-precinct), and the configuration copy, ERROR, DECISION_MAX and STATUS are
-cleared. The registers and the AXI4-Lite port keep working. Two clk cycles
-after rst_n rises the block is idle and s_pix_tready rises.
+rst_n low: s_pix_tready and m_cs_tvalid fall. The frame in progress is
+dropped, the codestream stops where it is (possibly inside a precinct), and
+the configuration copy, ERROR, DECISION_MAX and STATUS are cleared. The
+registers and the AXI4-Lite port keep working. At the second clk edge after
+rst_n rises the block is idle and s_pix_tready rises.
 
-axil_rst_n low (asynchronously): awready, wready, arready, bvalid and rvalid
-fall, and a transfer in flight is dropped. The registers return to their
-reset values at the next axil_clk edge. The clk domain goes on with the
-copy it holds, so a frame in progress is coded to its end. The next start of
-frame copies the reset values, so no frame starts until CTRL.ENABLE is set
-again. ERROR, DECISION_MAX and STATUS are not changed. Two axil_clk cycles
-after axil_rst_n rises the port takes transfers again.
+axil_rst_n low: awready, wready, arready, bvalid and rvalid fall, and a
+transfer in flight is dropped. The registers return to their reset values
+at the second axil_clk edge. The clk domain goes on with the copy it holds,
+so a frame in progress is coded to its end. The next start of frame copies
+the reset values, so no frame starts until CTRL.ENABLE is set again. ERROR,
+DECISION_MAX and STATUS are not changed, except that a write to ERROR or
+DECISION_MAX that was offered when axil_rst_n fell may still clear it,
+without a response. At the second axil_clk edge after axil_rst_n rises the
+port takes transfers again.
 
 No port takes a transfer while the logic behind it is in reset.
 

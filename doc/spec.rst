@@ -328,6 +328,16 @@ cycle, tagged as line H. After the flush it waits until the last precinct of
 the frame has left the output before it takes the next start of frame. This
 is also when the configuration copy is taken.
 
+An early start of frame (doc/interface.rst, section Early start of frame)
+ends the frame where it stands. The beat is dropped, and the copy's height
+becomes the whole line pairs taken (cfg_cut loads cut_lines into it). In an
+even line n >= 2 the flush runs from the next beat to beat 959, tagged as
+line n. Vertical lifting then takes line n - 2 as the line below for those
+columns, exactly as at the bottom of a frame, so precinct n/2 - 1 is
+complete and every group is tallied once. In any other line no precinct is
+open, and the block goes straight to waiting for the last precinct. The
+model gives the codestream of such a frame as encode_cut_frame.
+
 Precinct buffer
 ---------------
 
@@ -363,6 +373,11 @@ the product).
 - Pass two: each lane forms inc_b at that Q. R is then found one bit a cycle,
   from the most significant down: a candidate r keeps its bit when the bound
   at Q plus the sum of inc_b over the bands with p_b < r fits.
+
+The sum is formed over bands, not over ranks, so bands of equal priority
+are counted together, and the packer refines exactly the bands with
+p_b < R. The budget therefore holds for any priority values, including a
+set that a start of frame copies between the two writes of a swap.
 
 At L = 3 the decision comes in cycle 29 after tally_done and the tally is
 cleared in cycle 30; at L = 4 in cycles 25 and 26. A per-lane size unit with
@@ -467,10 +482,17 @@ clk cycle. They are timed together, and the transfers between them are
 ordinary timed paths with no synchronizer.
 
 rst_n resets the clk domain and axil_rst_n the axil_clk domain. Both are
-active low, asserted asynchronously and released through wve_reset_sync
-(two flip-flops). The configuration registers take the released axil reset
-synchronously, so an asynchronous axil_rst_n cannot change them between the
-clk edges at which the configuration copy is taken.
+active low. Each passes through wve_reset_sync, two flip-flops that sample
+the port, so a domain enters and leaves reset at the second edge of its own
+clock after the port changes. Every register of the domain then changes at
+the same edge, and a register that the other domain reads (the
+configuration, ERROR, DECISION_MAX, STATUS and the clear requests) changes
+only on a timed path. An asynchronous assertion would reach some of them
+before an edge and others after it, and a frame copy taken then could mix
+old and reset values. Only the port's ready and valid outputs follow the
+reset port at once, through one AND gate each in wve, so that no port takes
+a transfer from the moment the reset is asserted. The raw reset reaches no
+register, which scripts/reset_reach.tcl checks on the netlist.
 
 Clock gates (wve_clock_gate) stop the clocks of the lifting units, the
 grouping unit and tally, the allocator and the packer. The first two and the
@@ -613,6 +635,15 @@ in all. That leaves 66 cycles a precinct for the packer's own pipeline and
 for codestream stalls, and the framer contract takes 32 of them. Y and Cb must be read before the next even line starts:
 the decision comes about 1,030 cycles after the start of line 2k+2 and the
 1,921 reads end near cycle 2,950, against 3,300.
+
+That figure assumes that line 2k+2 arrives in 960 consecutive cycles. The
+decision follows the line's last beat by about 70 cycles, so with 32
+cycles of framer stall a line may take up to about 1,277 cycles before
+line 2k+4 has to wait. The interface specification allows 1,200 (section
+Line pacing). A receiver that passes pixels on at the pixel rate, two beats
+in three cycles, takes 1,440 cycles a line and must buffer the line, since
+a fifth precinct-buffer bank (one more SRAM) would be needed to let
+precinct k+1 start while Cb of precinct k is still being read.
 
 Clock insertion
 ---------------

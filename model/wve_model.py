@@ -1,5 +1,5 @@
 import argparse
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -464,6 +464,36 @@ def encode_precincts(rgb, cfg):
 def encode_frame(rgb, cfg):
     stream = []
     for precinct in encode_precincts(rgb, cfg):
+        stream.extend(precinct.words)
+    return stream
+
+
+def cut_picture(rgb, line, beat):
+    """The picture whose first line // 2 precincts a frame holds when an early start of
+    frame is taken at `beat` of `line`. Lines from `line` on were never received. An even
+    line from 2 on is completed from line - 2, the mirror at the bottom of a frame."""
+    rgb = np.asarray(rgb)
+    if not 0 <= line < rgb.shape[0] or not 0 <= beat < BEATS_PER_LINE:
+        raise ValueError("the early start of frame must fall inside the frame")
+    kept = rgb[:line + 1].copy()
+    if line % 2 == 0 and line >= 2:
+        kept[line, 2 * beat:] = rgb[line - 2, 2 * beat:]
+    # One more line makes the height even, and no kept precinct reads it.
+    height = line + 2 if line % 2 == 0 else line + 1
+    filler = np.repeat(kept[-1:], height - kept.shape[0], axis=0)
+    return np.concatenate([kept, filler], axis=0)
+
+
+def encode_cut_frame(rgb, cfg, line, beat):
+    """Codestream of a frame ended by an early start of frame at `beat` of `line`."""
+    if line < 2:
+        return []
+    picture = cut_picture(rgb, line, beat)
+    cut_cfg = replace(cfg, height=picture.shape[0])
+    stream = []
+    for precinct in encode_precincts(picture, cut_cfg):
+        if precinct.index >= line // 2:
+            break
         stream.extend(precinct.words)
     return stream
 

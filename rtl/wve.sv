@@ -70,6 +70,26 @@ module wve
     .sync_reset_n(axil_sync_rst_n)
   );
 
+  // PORT HANDSHAKES
+  // A reset port forces the ready and valid outputs of its side low at once,
+  // two edges before the domain itself is reset. Only the outputs are gated,
+  // so the raw reset reaches no register.
+  logic pix_ready;
+  logic cs_valid;
+  logic axil_awready;
+  logic axil_wready;
+  logic axil_bvalid;
+  logic axil_arready;
+  logic axil_rvalid;
+
+  assign s_pix_tready = pix_ready && rst_n;
+  assign m_cs_tvalid = cs_valid && rst_n;
+  assign s_axil_awready = axil_awready && axil_rst_n;
+  assign s_axil_wready = axil_wready && axil_rst_n;
+  assign s_axil_bvalid = axil_bvalid && axil_rst_n;
+  assign s_axil_arready = axil_arready && axil_rst_n;
+  assign s_axil_rvalid = axil_rvalid && axil_rst_n;
+
   // UNIT SIGNALS
   logic                                             pix_valid;
   logic                                             pix_flush;
@@ -116,6 +136,8 @@ module wve
   logic                                             precinct_done;
 
   logic                                             cfg_load;
+  logic                                             cfg_cut;
+  logic [10:1]                                      cut_lines;
   logic                                             frame_busy;
   logic                                             err_line_length;
   logic                                             err_start_of_frame;
@@ -172,12 +194,14 @@ module wve
     .rst_n             (clk_sync_rst_n),
     .s_pix_tdata       (s_pix_tdata),
     .s_pix_tvalid      (s_pix_tvalid),
-    .s_pix_tready      (s_pix_tready),
+    .s_pix_tready      (pix_ready),
     .s_pix_tuser       (s_pix_tuser),
     .s_pix_tlast       (s_pix_tlast),
     .cfg_enable        (cfg_enable),
     .cfg_height        (cfg_height),
     .cfg_load          (cfg_load),
+    .cfg_cut           (cfg_cut),
+    .cut_lines         (cut_lines),
     .frame_busy        (frame_busy),
     .yc_done           (yc_done),
     .precinct_done     (precinct_done),
@@ -305,7 +329,7 @@ module wve
     .yc_done        (yc_done),
     .precinct_done  (precinct_done),
     .m_cs_tdata     (m_cs_tdata),
-    .m_cs_tvalid    (m_cs_tvalid),
+    .m_cs_tvalid    (cs_valid),
     .m_cs_tready    (m_cs_tready),
     .m_cs_tlast     (m_cs_tlast),
     .m_cs_tuser     (m_cs_tuser)
@@ -317,24 +341,26 @@ module wve
     .axil_rst_n        (axil_sync_rst_n),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
-    .s_axil_awready    (s_axil_awready),
+    .s_axil_awready    (axil_awready),
     .s_axil_wdata      (s_axil_wdata),
     .s_axil_wstrb      (s_axil_wstrb),
     .s_axil_wvalid     (s_axil_wvalid),
-    .s_axil_wready     (s_axil_wready),
+    .s_axil_wready     (axil_wready),
     .s_axil_bresp      (s_axil_bresp),
-    .s_axil_bvalid     (s_axil_bvalid),
+    .s_axil_bvalid     (axil_bvalid),
     .s_axil_bready     (s_axil_bready),
     .s_axil_araddr     (s_axil_araddr),
     .s_axil_arvalid    (s_axil_arvalid),
-    .s_axil_arready    (s_axil_arready),
+    .s_axil_arready    (axil_arready),
     .s_axil_rdata      (s_axil_rdata),
     .s_axil_rresp      (s_axil_rresp),
-    .s_axil_rvalid     (s_axil_rvalid),
+    .s_axil_rvalid     (axil_rvalid),
     .s_axil_rready     (s_axil_rready),
     .clk               (clk),
     .rst_n             (clk_sync_rst_n),
     .cfg_load          (cfg_load),
+    .cfg_cut           (cfg_cut),
+    .cut_lines         (cut_lines),
     .frame_busy        (frame_busy),
     .err_line_length   (err_line_length),
     .err_start_of_frame(err_start_of_frame),

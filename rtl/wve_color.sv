@@ -16,6 +16,8 @@ module wve_color
   input  logic                 cfg_enable,
   input  logic [10:0]          cfg_height,
   output logic                 cfg_load,
+  output logic                 cfg_cut,         // early start of frame: the frame ends short
+  output logic [10:1]          cut_lines,       // its height, in line pairs
   output logic                 frame_busy,
   output logic                 err_line_length,
   output logic                 err_start_of_frame,
@@ -51,6 +53,8 @@ module wve_color
   // HANDSHAKE
   logic take;
   logic start;
+  logic early;
+  logic cut_fill;
   logic beat_taken;
   logic line_end;
 
@@ -60,10 +64,19 @@ module wve_color
 
   assign take = s_pix_tvalid && s_pix_tready;
   assign start = state == IDLE && take && s_pix_tuser && cfg_enable;
-  assign beat_taken = start || (state == TAKE && take);
-  assign line_end = state == TAKE && take && beat == LAST_BEAT;
+  assign beat_taken = start || (state == TAKE && take && !s_pix_tuser);
+  assign line_end = state == TAKE && take && !s_pix_tuser && beat == LAST_BEAT;
+
+  // EARLY START OF FRAME
+  // A start of frame inside a frame is dropped and ends the frame after its
+  // whole line pairs. A started even line from 2 on completes precinct
+  // n/2 - 1, so its missing beats are flushed, which mirrors line n - 2.
+  assign early = state == TAKE && take && s_pix_tuser;
+  assign cut_fill = !line[0] && line != 11'd0;
+  assign cut_lines = line[10:1];
 
   assign cfg_load = start;
+  assign cfg_cut = early;
   assign frame_busy = state != IDLE;
 
   // RELEASE AND FRAME END
@@ -102,7 +115,9 @@ module wve_color
           end
         end
         TAKE: begin
-          if (line_end) begin
+          if (early) begin
+            state <= cut_fill ? FLUSH : DRAIN;
+          end else if (line_end) begin
             if (!line_released) begin
               state <= HOLD;
             end else if (last_line) begin
@@ -141,6 +156,11 @@ module wve_color
       line <= '0;
     end else if (start) begin
       beat <= 10'd1;
+    end else if (early) begin
+      if (!cut_fill) begin
+        beat <= '0;
+        line <= '0;
+      end
     end else if ((state == TAKE && take) || state == FLUSH) begin
       if (beat == LAST_BEAT) begin
         beat <= '0;
@@ -172,7 +192,7 @@ module wve_color
       err_start_of_frame <= 1'b0;
     end else begin
       err_line_length <= beat_taken && (s_pix_tlast != (beat == LAST_BEAT));
-      err_start_of_frame <= state == TAKE && take && s_pix_tuser;
+      err_start_of_frame <= early;
     end
   end
 

@@ -6,7 +6,7 @@ module wve_regs
   input  logic                                 axil_clk,
   // The handshake resets asynchronously and the configuration synchronously.
   /* verilator lint_off SYNCASYNCNET */
-  input  logic                                 axil_rst_n,          // released through the synchronizer
+  input  logic                                 axil_rst_n,          // from the synchronizer
   /* verilator lint_on SYNCASYNCNET */
   // Address bits 1:0, byte lanes 2 and 3 and data bits above 10 are not decoded.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -31,8 +31,10 @@ module wve_regs
 
   // CLK SIDE
   input  logic                                 clk,
-  input  logic                                 rst_n,               // released through the synchronizer
+  input  logic                                 rst_n,               // from the synchronizer
   input  logic                                 cfg_load,
+  input  logic                                 cfg_cut,
+  input  logic [10:1]                          cut_lines,
   input  logic                                 frame_busy,
   input  logic                                 err_line_length,
   input  logic                                 err_start_of_frame,
@@ -152,8 +154,8 @@ module wve_regs
     end
   end
 
-  // Configuration registers take the released reset synchronously, so a reset
-  // never changes them between the clk edges that take the frame copy.
+  // Configuration registers take the reset synchronously, so a reset never
+  // changes them between the clk edges that take the frame copy.
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
       enable <= 1'b0;
@@ -287,6 +289,8 @@ module wve_regs
       cfg_budget <= budget;
       cfg_gain <= gain;
       cfg_priority <= priority_rank;
+    end else if (cfg_cut) begin
+      frame_height <= cut_lines;
     end
   end
 

@@ -336,3 +336,38 @@ def test_sixteen_lines_encode_within_two_seconds():
     start = time.perf_counter()
     model.encode_frame(rgb, cfg)
     assert time.perf_counter() - start < 2.0
+
+
+# EARLY START OF FRAME
+
+@pytest.mark.parametrize("line", [4, 6])
+def test_cut_at_an_even_line_start_is_a_frame_of_that_height(line):
+    rgb = picture("photo", HEIGHT)
+    cfg = model.Config(height=HEIGHT, budget=240)
+    expected = model.encode_frame(rgb[:line], model.Config(height=line, budget=240))
+    assert model.encode_cut_frame(rgb, cfg, line, 0) == expected
+
+
+def test_cut_at_an_odd_line_keeps_the_precincts_already_complete():
+    rgb = picture("text", HEIGHT)
+    cfg = model.Config(height=HEIGHT, budget=240)
+    full = model.encode_frame(rgb, cfg)
+    cut = model.encode_cut_frame(rgb, cfg, 5, 300)
+    assert cut == full[:2 * 240]
+
+
+def test_cut_inside_an_even_line_mirrors_the_rest_of_it():
+    rgb = picture("photo", HEIGHT)
+    cfg = model.Config(height=HEIGHT, budget=240)
+    mixed = rgb[:6].copy()
+    mixed[4, 2 * 517:] = rgb[2, 2 * 517:]
+    expected = model.encode_frame(mixed, model.Config(height=6, budget=240))
+    cut = model.encode_cut_frame(rgb, cfg, 4, 517)
+    assert cut == expected[:2 * 240]
+    assert cut[240:] != model.encode_cut_frame(rgb, cfg, 4, 0)[240:]
+
+
+@pytest.mark.parametrize("line, beat", [(0, 0), (0, 400), (1, 0), (1, 959)])
+def test_cut_before_two_whole_lines_has_no_precinct(line, beat):
+    rgb = picture("text", HEIGHT)
+    assert model.encode_cut_frame(rgb, model.Config(height=HEIGHT, budget=240), line, beat) == []
