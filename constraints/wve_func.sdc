@@ -63,6 +63,7 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# axil_rst_n in the same way, on its own clock.
 set_input_delay 0.0 -clock axil_clk [get_ports axil_rst_n]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports axil_rst_n]
