@@ -179,7 +179,9 @@ With n whole lines taken and j beats of line n taken before it:
   (with j = 0 the frame is coded as a frame of height n). s_pix_tready is low
   for the 960 - j cycles that this takes.
 - The block becomes idle once the last of these precincts has been sent, and
-  drops beats until the next start of frame. The frame that the early beat
+  no sooner than 32 cycles after the early beat (or after the flush), while
+  the lifting pipeline empties. It then drops beats until the next start of
+  frame. The frame that the early beat
   began is therefore not coded, and the one after it is.
 
 Line pacing

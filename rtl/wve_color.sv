@@ -88,6 +88,7 @@ module wve_color
   logic              flush_due;
   logic [9:0]        precincts_next;
   logic              frame_done;
+  logic              drained;
 
   // The end of an odd line raises the debt by one precinct and each yc_done
   // pays one. Line 2 starts at zero, so it never waits. Both outcomes are
@@ -102,6 +103,7 @@ module wve_color
 
   assign precincts_next = precincts_sent + 10'(precinct_done);
   assign frame_done = precincts_next == cfg_height[10:1];
+  assign drained = beat[5];
 
   // FRAME CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,7 +138,7 @@ module wve_color
           end
         end
         DRAIN: begin
-          if (frame_done) begin
+          if (frame_done && drained) begin
             state <= IDLE;
           end
         end
@@ -149,7 +151,9 @@ module wve_color
 
   // BEAT AND LINE COUNTERS
   // The count returns to beat 0 of line 0 after the flush, which is where
-  // the next start of frame is counted.
+  // the next start of frame is counted. While draining, the beat count
+  // times the lifting pipeline out, since an early start of frame can end a
+  // frame a few cycles after its last beat and the lifting clock then stops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
@@ -160,6 +164,12 @@ module wve_color
       if (!cut_fill) begin
         beat <= '0;
         line <= '0;
+      end
+    end else if (state == DRAIN) begin
+      if (!drained) begin
+        beat <= beat + 10'd1;
+      end else if (frame_done) begin
+        beat <= '0;
       end
     end else if ((state == TAKE && take) || state == FLUSH) begin
       if (beat == LAST_BEAT) begin

@@ -4,10 +4,7 @@ module wve_regs
 (
   // AXI4-LITE SIDE
   input  logic                                 axil_clk,
-  // The handshake resets asynchronously and the configuration synchronously.
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                                 axil_rst_n,          // from the synchronizer
-  /* verilator lint_on SYNCASYNCNET */
   // Address bits 1:0, byte lanes 2 and 3 and data bits above 10 are not decoded.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                          s_axil_awaddr,
@@ -154,9 +151,7 @@ module wve_regs
     end
   end
 
-  // Configuration registers take the reset synchronously, so a reset never
-  // changes them between the clk edges that take the frame copy.
-  always_ff @(posedge axil_clk) begin
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
       enable <= 1'b0;
       height <= HEIGHT_RESET[10:1];
@@ -181,7 +176,7 @@ module wve_regs
     assign gain_next = (s_axil_wdata[GAIN_BITS-1:0] > GAIN_BITS'(GAIN_MAX)) ? GAIN_BITS'(GAIN_MAX)
                                                                             : s_axil_wdata[GAIN_BITS-1:0];
 
-    always_ff @(posedge axil_clk) begin
+    always_ff @(posedge axil_clk or negedge axil_rst_n) begin
       if (!axil_rst_n) begin
         gain[band] <= gain_reset(band);
         priority_rank[band] <= PRIORITY_BITS'(band);
