@@ -24,7 +24,8 @@ for file in "${models[@]}" "${sources[@]}" "$bench"; do
 done
 
 # RUN
-# Four states from X: no register is given a start value.
+# Four states from X: no register is given a start value, except that the reset
+# synchronizers start in reset, as they do in simulation of the design.
 status=0
 timeout 900 poppy sim --top wve_xcheck_tb --seed 1 --threads 1 --build-threads "${THREADS:-3}" -nospecify \
     "${models[@]}" "${sources[@]}" "$bench" > "$log" 2>&1 || status=$?
