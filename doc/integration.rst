@@ -105,3 +105,64 @@ Link framer
 The framer may hold m_cs_tready low for at most 32 cycles in each precinct
 (interface specification, section Framer contract). Beyond that the block
 stays correct but holds the pixel input between lines.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final database and then checks them. Each view is built by make from the
+routed block, so a new layout gives new views with the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - wve.gds
+     - the routed block merged with the kit's cell and SRAM layouts
+   * - abstract
+     - wve.lef
+     - every port as a pin, obstructions over the whole outline on Metal1
+       to Metal5, and VDD and VSS as TopMetal1 pins
+   * - netlist
+     - wve.v
+     - the final netlist of the routed block
+   * - parasitics
+     - wve.spef
+     - extracted from the routed block
+   * - constraints
+     - wve_func.sdc, wve_shift.sdc
+     - the block's SDC of each mode
+   * - timing models
+     - wve_slow.lib, wve_fast.lib
+     - the block as one Liberty cell at the slow corner (1.08 V, 125 C) and
+       at the fast corner (1.32 V, -40 C for the cells and -55 C for the
+       SRAMs)
+
+Notes on the views:
+
+- The kit gives one set of extraction rules, so there is one SPEF, and the
+  block is timed with it at both corners.
+- Each timing model is written in a session with only its own corner
+  loaded, so that no delay of the other corner can enter it.
+- The models are written from the functional SDC without its driving cell,
+  so that no driver is counted into the arcs. The chip's own drivers take
+  its place.
+- The models describe functional mode. The scan outputs and the constant
+  AXI4-Lite bits (bresp, rresp and rdata above bit 10) have no arcs. Shift
+  mode is timed at the chip with the netlist, the SPEF and wve_shift.sdc.
+- The models carry the block's clock insertion delay on clk and axil_clk,
+  and the chip's trees are balanced against it.
+- Both SDC files take the port budgets from the sign-off command's clock
+  arrival procedures (``at_mean_arrival``), so they are read where that
+  command is installed.
+
+The check fails ``make handoff`` when any of these holds:
+
+- a view is missing or empty
+- the pins of the abstract differ from the ports of the final DEF
+- one of Metal1 to Metal5 is left open, or VDD or VSS has no TopMetal1 pin
+- a model does not read back, or the fast model's clk to m_cs_tvalid arc is
+  not shorter than the slow model's
