@@ -253,19 +253,19 @@ module wve_alloc
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(tally_done && alloc_busy))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tally_done && alloc_busy))
     else $error("tally_done while the allocator is busy");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !(alloc_busy && !decided && !decision_valid && cycle >= 6'(DEADLINE_CYCLES)))
     else $error("no decision %0d cycles after tally_done", $sampled(cycle));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    decision_valid |-> decision_cycles <= 6'(DEADLINE_CYCLES) && int'(cycle) == DECISION_CYCLE)
     else $error("decision after %0d cycles", $sampled(decision_cycles));
-  assert property (@(posedge clk) disable iff (!rst_n) tally_done |-> config_legal)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tally_done |-> config_legal)
     else $error("budget or a band gain outside the register limits");
-  assert property (@(posedge clk) disable iff (!rst_n) (read_one || read_two) |-> tallies_complete)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_one || read_two) |-> tallies_complete)
     else $error("a band read in cycle %0d does not tally its groups", $sampled(cycle));
-  assert property (@(posedge clk) disable iff (!rst_n) chosen |-> int'(cycle) == SLOTS + 6)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) chosen |-> int'(cycle) == SLOTS + 6)
     else $error("Q chosen in cycle %0d", $sampled(cycle));
 `endif
 

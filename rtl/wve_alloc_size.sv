@@ -226,7 +226,7 @@ module wve_alloc_size
   assign chosen = stage[4];
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) remaining_stage[2] |-> !remaining_next[19])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) remaining_stage[2] |-> !remaining_next[19])
     else $error("no quantization fits the budget");
 `endif
 

@@ -88,12 +88,20 @@ module wve_group_component
       held_full <= '0;
     end else begin
       held_full <= complete[7:3] | (held_full & ~grant[7:3]);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The reset is unknown for its first two edges in four-state simulation.
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && !clear) begin
       assert (!(|(complete[7:3] & held_full & ~grant[7:3])))
       else $error("band buffer overflow: held %b, complete %b", held_full, complete[7:3]);
       assert ($onehot0(complete[2:0]))
       else $error("fast bands complete together: %b", complete[2:0]);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     for (int b = 3; b < 8; b++) begin

@@ -44,12 +44,20 @@ module wve_group_queue #(
       end else if (pop && !push) begin
         fill <= fill - 1'b1;
       end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The reset is unknown for its first two edges in four-state simulation.
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && !clear) begin
       assert (!(push && !pop && fill == (POINTER_BITS+1)'(DEPTH)))
       else $error("tally update queue overflow");
       assert (!(pop && fill == '0))
       else $error("tally update queue underflow");
     end
   end
+`endif
 
   // ENTRIES
   always_ff @(posedge clk) begin

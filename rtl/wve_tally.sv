@@ -102,9 +102,9 @@ module wve_tally
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) &low_legal)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &low_legal)
     else $error("low-row update with band %p, count %p", tu_low_band, tu_low_count);
-  assert property (@(posedge clk) disable iff (!rst_n) &high_legal)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &high_legal)
     else $error("high-row update with band %p, count %p", tu_high_band, tu_high_count);
 `endif
 

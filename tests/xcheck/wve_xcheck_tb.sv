@@ -108,16 +108,27 @@ module wve_xcheck_tb;
   endfunction
 
   // UNKNOWN CHECK
-  // Armed once each reset has been low at an edge of its own clock. From then on every control
-  // output is compared in every clk cycle, in reset too.
+  // Armed once each domain is in reset, at the second edge of its own clock with the port low.
+  // From then on every control output is compared in every clk cycle, in reset too.
   bit clk_reset_seen = 1'b0;
   bit axil_reset_seen = 1'b0;
   bit armed = 1'b0;
   int checked_cycles = 0;
   int unknown_count = 0;
 
-  always @(posedge clk) if (!rst_n) clk_reset_seen <= 1'b1;
-  always @(posedge axil_clk) if (!axil_rst_n) axil_reset_seen <= 1'b1;
+  // A domain enters reset at the second edge of its clock with the port low.
+  int clk_reset_edges = 0;
+  int axil_reset_edges = 0;
+
+  always @(posedge clk) begin
+    clk_reset_edges = rst_n ? 0 : clk_reset_edges + 1;
+    if (clk_reset_edges >= 2) clk_reset_seen <= 1'b1;
+  end
+
+  always @(posedge axil_clk) begin
+    axil_reset_edges = axil_rst_n ? 0 : axil_reset_edges + 1;
+    if (axil_reset_edges >= 2) axil_reset_seen <= 1'b1;
+  end
 
   always @(negedge clk) begin
     logic [12:0] control;
