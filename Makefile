@@ -92,7 +92,14 @@ route: $(FLOW)/5_2_route.odb
 $(FLOW)/5_3_eco.odb: $(FLOW)/5_2_route.odb $(LAYOUT_DEPS) flow/eco.tcl
 	$(call layout,flow/eco.tcl,$<,$(FLOW)/5_3_eco,$(TREE_ENV),$(ROUTE_THREADS))
 
-$(FINAL).odb: $(FLOW)/5_3_eco.odb $(LAYOUT_DEPS) flow/final.tcl
+# The repair stage routes again the nets that sign-off's routing check named, and passes the
+# database on unchanged when flow/reroute_nets.txt lists none.
+REROUTE_NETS ?= flow/reroute_nets.txt
+
+$(FLOW)/5_4_repair.odb: $(FLOW)/5_3_eco.odb $(LAYOUT_DEPS) flow/route_repair.tcl $(REROUTE_NETS)
+	$(call layout,flow/route_repair.tcl,$<,$(FLOW)/5_4_repair,$(TREE_ENV) REROUTE_NETS=$(REROUTE_NETS),$(ROUTE_THREADS))
+
+$(FINAL).odb: $(FLOW)/5_4_repair.odb $(LAYOUT_DEPS) flow/final.tcl
 	$(call layout,flow/final.tcl,$<,$(FINAL),$(TREE_ENV),$(ROUTE_THREADS))
 	$(PYTHON) scripts/insertion_delay.py --def $(FINAL).def --sdc $(SDC_FUNC) --spef $(FINAL).spef \
 	  --limit $(INSERTION_LIMIT) --report $(FLOW)/reports/insertion_final.rpt
@@ -129,6 +136,9 @@ equivalence: $(PLACED).odb
 early: $(PLACED).odb
 	signoff run signoff/wve.toml --early $(PLACED).def
 
+reset-check: $(NETLIST) scripts/reset_reach.tcl flow/setup.tcl $(SDC_FUNC)
+	$(call layout,scripts/reset_reach.tcl,,$(FLOW)/reports/reset_reach)
+
 flow-ci: $(PLACED).odb
 
 # FUNCTION
@@ -138,7 +148,7 @@ model-test:
 bench:
 	signoff run signoff/wve.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: model-test bench xcheck flow-ci check-floorplan equivalence early scan-shift
+ci: model-test bench xcheck flow-ci check-floorplan equivalence early scan-shift reset-check
 
 # PICTURE
 image: doc/layout.png
@@ -155,3 +165,44 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# HAND-OFF
+# The chip's views of the final database: GDS, abstract, netlist, parasitics, constraints and a
+# timing model at each corner.
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,wve.gds wve.lef wve.v wve.spef wve_func.sdc wve_shift.sdc \
+  wve_slow.lib wve_fast.lib)
+
+.PHONY: handoff reset-check
+
+$(HANDOFF)/wve.gds: $(FINAL).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wve.v $(HANDOFF)/wve.spef: $(HANDOFF)/wve.%: $(FINAL).odb
+	mkdir -p $(@D)
+	cp $(FINAL).$* $@
+
+$(HANDOFF)/wve_%.sdc: constraints/wve_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wve.lef: $(FINAL).odb $(LAYOUT_DEPS) flow/handoff_abstract.tcl
+	$(call layout,flow/handoff_abstract.tcl,$<,$(HANDOFF)/wve)
+
+# A driving cell on the clock port would be counted into every arc of the model.
+$(HANDOFF_WORK)/wve_views.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+VIEW_ENV = CORNERS=$* CLOCK_TREE_BUILT=1 STAGE_SDC=$(HANDOFF_WORK)/wve_views.sdc
+
+$(HANDOFF)/wve_%.lib: $(FINAL).odb $(LAYOUT_DEPS) $(HANDOFF_WORK)/wve_views.sdc flow/handoff_timing.tcl
+	$(call layout,flow/handoff_timing.tcl,$<,$(HANDOFF)/wve_$*,$(VIEW_ENV))
+
+CHECK_ENV := HANDOFF=$(HANDOFF) PORTS_DEF=$(FINAL).def
+
+handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+	for view in $(HANDOFF_VIEWS); do [[ -s $$view ]] || { echo "$$view: missing or empty"; exit 1; }; done
+	$(call layout,flow/handoff_check.tcl,,$(HANDOFF_WORK)/handoff_check,$(CHECK_ENV))
