@@ -134,3 +134,67 @@ that covers it.
      - The framer contract is 32 cycles a precinct; the packer has no
        bubble between runs, bands or precincts.
      - Backpressure run; packer unit bench measures cycles a precinct.
+
+Second review
+=============
+
+A second reading of the plan against the requirements, after the RTL
+freeze, raised the cases S1 to S4. Each was tried on the design as it
+stood with the test named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - S1
+     - A receiver that passes pixels on at the pixel rate sends two beats
+       in three cycles, so a line takes 1,440 cycles. Precinct k's decision
+       then comes later, its Y and Cb reads end after line 2k+4 is due, and
+       s_pix_tready is low at the start of every even line from 4 on.
+     - serious
+     - The interface specification now states the line pacing that 1080p60
+       allows without a stall (section Line pacing) and the FIFO that a
+       pixel-rate receiver needs. Removing the stall in the block takes a
+       fifth precinct-buffer SRAM and a new floorplan, or a line FIFO of
+       about 5,300 flip-flops.
+     - Bench runs pacing (a stall of 128 cycles at most, every precinct
+       exact) and pacing_limit (no stall at 1,200 cycles a line with the
+       framer's full 32 cycles of stall).
+   * - S2
+     - A start of frame inside a frame was counted as a beat, so the new
+       frame's first lines were coded as the bottom of the old one and the
+       block fell back in step only a frame later.
+     - serious
+     - The early start of frame ends the frame after its whole line pairs,
+       completes a started even line by the flush, and is dropped. The
+       block then waits for the next start of frame.
+     - Bench run early_start (six cuts, each followed by a frame coded
+       exactly); model tests of encode_cut_frame.
+   * - S3
+     - A start of frame between the two writes that swap two PRIORITY
+       values copies a set with two bands at one rank. A size table by rank
+       would lose one band's increase and overrun the budget.
+     - minor
+     - None needed. The allocator sums the increases over bands with
+       p_b < r, not over ranks, so equal values are counted together and
+       the packer refines the same bands. The specification now says so.
+     - Bench run priority_swap (R = 8 refines both bands of rank 5;
+       every precinct exact).
+   * - S4
+     - The reset synchronizers cleared their stages asynchronously, so a
+       reset assertion reached some configuration and status registers
+       before a clock edge and others after it. A frame copy taken then
+       could mix old and reset values, and a status read could go
+       metastable.
+     - serious
+     - The synchronizers sample the port, so each domain enters and leaves
+       reset at a clock edge. Only the handshake outputs follow the reset
+       port at once.
+     - make reset-check on the netlist, which failed on the old RTL (rst_n
+       reached 11,758 other endpoints) and passes; bench run
+       reset_timing.

@@ -196,10 +196,11 @@ k's decision comes about 70 cycles after the last beat of line 2k+2, and the
 line 2k+4 is due, 3,300 cycles after line 2k+2 began.
 
 A receiver that passes pixels on as they come (148.5 Mpixel/s, two beats in
-three cycles, 1,440 cycles a line) must therefore buffer each line and send
-it in a burst, which takes a FIFO of at least 160 beats (7,680 bits). With
-such pacing and no buffer, s_pix_tready is low for up to about 160 cycles at
-the start of each even line from line 4 on, and the codestream stays correct.
+three cycles, 1,440 cycles a line) breaks this limit. s_pix_tready is then
+low at the start of each even line from line 4 on, for up to about 165
+cycles (128 in the bench's pacing run), and the codestream stays correct.
+Such a receiver needs a FIFO of at least 110 beats (5,280 bits) between its
+pixel clock and clk, in which the beats of those cycles wait.
 
 Codestream output
 =================

@@ -338,6 +338,12 @@ complete and every group is tallied once. In any other line no precinct is
 open, and the block goes straight to waiting for the last precinct. The
 model gives the codestream of such a frame as encode_cut_frame.
 
+Such a frame can end one cycle after its last beat, while beats are still
+in the vertical lifting pipeline, and the lifting clock stops when the frame
+ends. The wait for the last precinct therefore lasts at least 32 cycles,
+counted on the beat counter, so that the pipeline empties and the SRAM
+enables fall before the clock stops.
+
 Precinct buffer
 ---------------
 
@@ -450,6 +456,10 @@ All inner ports are synchronous to clk. A pulse lasts one cycle.
    * - color
      - regs, group, pack
      - cfg_load (start of frame taken), frame_busy
+   * - color
+     - regs
+     - cfg_cut (early start of frame taken), cut_lines[10:1] (whole line
+       pairs taken, loaded into the copy's height with cfg_cut)
    * - regs
      - units
      - cfg_enable (live), cfg_height[10:0], cfg_budget[8:0],
@@ -641,9 +651,12 @@ decision follows the line's last beat by about 70 cycles, so with 32
 cycles of framer stall a line may take up to about 1,277 cycles before
 line 2k+4 has to wait. The interface specification allows 1,200 (section
 Line pacing). A receiver that passes pixels on at the pixel rate, two beats
-in three cycles, takes 1,440 cycles a line and must buffer the line, since
-a fifth precinct-buffer bank (one more SRAM) would be needed to let
-precinct k+1 start while Cb of precinct k is still being read.
+in three cycles, takes 1,440 cycles a line, so the block holds it off for
+up to about 165 cycles at each even line and the receiver must buffer
+those beats. To avoid that in the block, precinct k+1 would have to start
+while Cb of precinct k is still being read, which takes a fifth
+precinct-buffer bank (one more SRAM) or a line FIFO before the vertical
+lifting.
 
 Clock insertion
 ---------------
@@ -744,9 +757,12 @@ channels are 80 um each. The outline is fixed at RTL freeze.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ea6fc6f, the RTL of the routed layout and of the
-whole sign-off runs 14 and 15. The outline above is fixed with it. After the
-freeze an RTL change needs a reason from a report, a review or a failing
+The RTL was first frozen at commit ea6fc6f, the RTL of whole sign-off runs
+14 and 15. Two cases of the second design review (doc/design_review.rst,
+S2 and S4) changed it after that, in commits 041a6cc, 6b0db77 and 2ac1d83:
+the early start of frame and the reset synchronizers. The RTL is frozen
+again at 2ac1d83, with the same outline, which flow/config.mk now holds fixed. After
+the freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message.
 
 Deviations from the requirements

@@ -17,10 +17,9 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# The kit's extra rules run on one core and took the DRC of this 3.0 x 2.3 mm die past an hour,
-# so they are left out, as in a release run.
-# The kit's extra DRC rules run on one core and had not finished after 77 minutes,
-# so the whole run checks the main rules only; the extra rules and density are not run.
+# The kit's extra DRC rules run on one core and had not finished after 77 minutes on this
+# 3.0 x 2.3 mm die, so the whole run checks the main rules only, as a release run does. The
+# extra rules and density are not run.
 [decks]
 extra_rules = false
 
