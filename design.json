@@ -60,20 +60,20 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 12,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=rates",
-      "+test=extremes",
+      "+test=rates:lane",
+      "+test=extremes:back_to_back",
       "+test=backpressure",
-      "+test=framing",
-      "+test=sticky",
-      "+test=clk_reset",
-      "+test=axil_reset",
-      "+test=config",
-      "+test=back_to_back",
-      "+test=lane",
-      "+test=registers"
+      "+test=framing:sticky",
+      "+test=clk_reset:axil_reset",
+      "+test=registers:config",
+      "+test=pacing",
+      "+test=pacing_limit",
+      "+test=early_start",
+      "+test=priority_swap",
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/spec.rst",

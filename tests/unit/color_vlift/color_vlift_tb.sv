@@ -8,6 +8,8 @@ module color_vlift_tb;
   localparam int MAX_FRAMES = 64;
   localparam int VL_LATENCY = 10;
   localparam int LAST_BEAT = BEATS_PER_LINE - 1;
+  localparam int CUT_DRAIN = 32;         // least cycles from an early start of frame or its flush to idle
+  localparam int IDLE_GRACE = 8;         // further cycles in which the frame must end
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -32,6 +34,8 @@ module color_vlift_tb;
   logic                 cfg_enable = 1'b1;
   logic [10:0]          cfg_height = 11'd1080;
   logic                 cfg_load;
+  logic                 cfg_cut;
+  logic [10:1]          cut_lines;
   logic                 frame_busy;
   logic                 err_line_length;
   logic                 err_start_of_frame;
@@ -60,6 +64,8 @@ module color_vlift_tb;
     .cfg_enable        (cfg_enable),
     .cfg_height        (cfg_height),
     .cfg_load          (cfg_load),
+    .cfg_cut           (cfg_cut),
+    .cut_lines         (cut_lines),
     .frame_busy        (frame_busy),
     .err_line_length   (err_line_length),
     .err_start_of_frame(err_start_of_frame),
@@ -112,6 +118,9 @@ module color_vlift_tb;
   logic [119:0] vl_expected [MAX_ROWS];
   int           frame_count;
   int           heights [MAX_FRAMES];
+  int           cut_line [MAX_FRAMES];       // -1 for a frame that runs whole
+  int           cut_beat [MAX_FRAMES];
+  int           precincts [MAX_FRAMES];
   int           beat_base [MAX_FRAMES];
   int           row_base [MAX_FRAMES];
   int           total_rows;
@@ -177,13 +186,14 @@ module color_vlift_tb;
     end
     total_rows = 0;
     for (int frame = 0; frame < frame_count; frame++) begin
-      read = $fscanf(file, "%d", heights[frame]);
-      if (read != 1) begin
-        $fatal(1, "BENCH FAIL: bad height of frame %0d", frame);
+      read = $fscanf(file, "%d %d %d", heights[frame], cut_line[frame], cut_beat[frame]);
+      if (read != 3) begin
+        $fatal(1, "BENCH FAIL: bad height or cut of frame %0d", frame);
       end
+      precincts[frame] = cut_line[frame] < 0 ? heights[frame] / 2 : cut_line[frame] / 2;
       beat_base[frame] = frame == 0 ? 0 : beat_base[frame-1] + heights[frame-1] * BEATS_PER_LINE;
       row_base[frame] = total_rows;
-      total_rows += heights[frame] / 2 * BEATS_PER_LINE;
+      total_rows += precincts[frame] * BEATS_PER_LINE;
     end
     $fclose(file);
     $readmemh({vectors, "/input.hex"}, input_beats);
@@ -227,6 +237,10 @@ module color_vlift_tb;
     cfg_enable <= 1'b1;
   endtask
 
+  function automatic bit cut_here(input int frame, input int beat);
+    return cut_line[frame] >= 0 && beat == cut_line[frame] * BEATS_PER_LINE + cut_beat[frame];
+  endfunction
+
   task automatic offer_next();
     int unsigned draw;
     logic [63:0] junk;
@@ -254,17 +268,14 @@ module color_vlift_tb;
         cfg_enable <= 1'b0;
       end
       DRIVE_FRAME: begin
+        // The early start of frame is the first beat of another frame, so its tlast is low.
         s_pix_tvalid <= 1'b1;
         s_pix_tdata <= input_beats[beat_base[drive_frame] + drive_beat];
-        s_pix_tuser <= drive_beat == 0;
-        s_pix_tlast <= drive_beat % BEATS_PER_LINE == LAST_BEAT;
+        s_pix_tuser <= drive_beat == 0 || cut_here(drive_frame, drive_beat);
+        s_pix_tlast <= drive_beat % BEATS_PER_LINE == LAST_BEAT && !cut_here(drive_frame, drive_beat);
         cfg_enable <= 1'b1;
-        if (drive_beat != 0 && int'((draw >> 8) % 1000) < error_permille) begin
-          if (draw[30]) begin
-            s_pix_tuser <= 1'b1;
-          end else begin
-            s_pix_tlast <= drive_beat % BEATS_PER_LINE != LAST_BEAT;
-          end
+        if (drive_beat != 0 && !cut_here(drive_frame, drive_beat) && int'((draw >> 8) % 1000) < error_permille) begin
+          s_pix_tlast <= drive_beat % BEATS_PER_LINE != LAST_BEAT;
         end
       end
       default: begin
@@ -326,6 +337,8 @@ module color_vlift_tb;
   always @(posedge clk) begin
     if (cfg_load) begin
       cfg_height <= 11'(heights[drive_frame]);
+    end else if (cfg_cut) begin
+      cfg_height <= {cut_lines, 1'b0};
     end
   end
 
@@ -392,12 +405,40 @@ module color_vlift_tb;
   int     error_pulses = 0;
   int     frames_started = 0;
   int     frames_ended = 0;
+  int     cuts_taken = 0;
+  int     cut_pulses = 0;
   logic   was_holding = 1'b0;
+  logic   model_cut = 1'b0;
+  logic   model_flushes = 1'b0;
+  int     cut_cycle = 0;
+  int     flush_end = -1;                // cycle of the frame's last flush beat
+  int     done_cycle = -1;               // cycle in which the frame's last precinct_done came
+
+  // A frame may end from the cycle after its last precinct_done. A cut frame ends no sooner than
+  // CUT_DRAIN cycles after the early beat or, where it has one, its flush, so that the lifting
+  // pipeline empties first. A whole frame may hold the same drain after its flush. Every frame
+  // must end by the cycle after its last precinct_done or by the end of the drain plus
+  // IDLE_GRACE, whichever is later.
+  function automatic bit end_allowed();
+    int drain_start;
+    if (done_cycle < 0 || cycle <= done_cycle) return 1'b0;
+    if (model_flushes && flush_end < 0) return 1'b0;
+    drain_start = model_flushes ? flush_end : cut_cycle;
+    return !model_cut || cycle >= drain_start + CUT_DRAIN;
+  endfunction
+
+  function automatic int end_deadline();
+    int drain_start;
+    drain_start = model_flushes ? flush_end : cut_cycle;
+    return done_cycle + 1 > drain_start + CUT_DRAIN + IDLE_GRACE ? done_cycle + 1 : drain_start + CUT_DRAIN + IDLE_GRACE;
+  endfunction
 
   always @(posedge clk) begin
     logic expect_ready;
     logic take;
     logic expect_load;
+    logic cut;
+    model_t state;
 
     if (cycle < 3) begin
       model <= MODEL_IDLE;
@@ -413,7 +454,26 @@ module color_vlift_tb;
       expect_start_of_frame <= 1'b0;
       was_holding <= 1'b0;
     end else begin
-      unique case (model)
+
+      // End of a frame, taken at the cycle where frame_busy falls within its window
+      state = model;
+      if (model == MODEL_AFTER && end_allowed()) begin
+        if (frame_busy === 1'b0) begin
+          state = MODEL_IDLE;
+        end else if (cycle >= end_deadline()) begin
+          fail($sformatf("frame_busy still high %0d cycles after the last precinct_done and %0d after the %s",
+                         cycle - done_cycle, cycle - (model_flushes ? flush_end : cut_cycle),
+                         model_flushes ? "flush" : "early start of frame"));
+          state = MODEL_IDLE;
+        end
+        if (state == MODEL_IDLE) begin
+          model <= MODEL_IDLE;
+          $display("bench: frame ended at cycle %0d", cycle);
+          frames_ended <= frames_ended + 1;
+        end
+      end
+
+      unique case (state)
         MODEL_IDLE: expect_ready = 1'b1;
         MODEL_LINES: expect_ready = model_beat != 0 || model_line % 2 == 1 || model_line < 4
                                     || model_yc >= model_line / 2 - 1;
@@ -423,8 +483,8 @@ module color_vlift_tb;
         fail($sformatf("s_pix_tready %b, expected %b (line %0d beat %0d, %0d yc_done)",
                        s_pix_tready, expect_ready, model_line, model_beat, model_yc));
       end
-      if (frame_busy !== (model != MODEL_IDLE)) begin
-        fail($sformatf("frame_busy %b in model state %s", frame_busy, model.name()));
+      if (frame_busy !== (state != MODEL_IDLE)) begin
+        fail($sformatf("frame_busy %b in model state %s", frame_busy, state.name()));
       end
       if (err_line_length !== expect_line_length || err_start_of_frame !== expect_start_of_frame) begin
         fail($sformatf("error pulses %b %b, expected %b %b", err_line_length, err_start_of_frame,
@@ -432,26 +492,36 @@ module color_vlift_tb;
       end
       error_pulses <= error_pulses + int'(err_line_length) + int'(err_start_of_frame);
 
-      if (model == MODEL_LINES && !expect_ready) begin
+      if (state == MODEL_LINES && !expect_ready) begin
         line_hold_cycles <= line_hold_cycles + 1;
         if (!was_holding) begin
           line_holds <= line_holds + 1;
         end
       end
-      was_holding <= model == MODEL_LINES && !expect_ready;
+      was_holding <= state == MODEL_LINES && !expect_ready;
 
       take = s_pix_tvalid && s_pix_tready;
-      expect_load = model == MODEL_IDLE && take && s_pix_tuser && cfg_enable;
+      expect_load = state == MODEL_IDLE && take && s_pix_tuser && cfg_enable;
+      cut = state == MODEL_LINES && take && s_pix_tuser;
       if (cfg_load !== expect_load) begin
         fail($sformatf("cfg_load %b, expected %b", cfg_load, expect_load));
       end
-      expect_line_length <= (expect_load || (model == MODEL_LINES && take))
-                            && s_pix_tlast != (model == MODEL_LINES && model_beat == LAST_BEAT);
-      expect_start_of_frame <= model == MODEL_LINES && take && s_pix_tuser;
+
+      // cfg_cut marks the cycle that takes the early beat, as cfg_load marks a start of frame,
+      // with the line pairs that the frame keeps
+      if (cfg_cut !== cut) begin
+        fail($sformatf("cfg_cut %b, expected %b", cfg_cut, cut));
+      end else if (cut && int'(cut_lines) != model_line / 2) begin
+        fail($sformatf("cut_lines %0d, expected %0d", cut_lines, model_line / 2));
+      end
+      cut_pulses += int'(cfg_cut === 1'b1);
+      expect_line_length <= (expect_load || (state == MODEL_LINES && take && !cut))
+                            && s_pix_tlast != (state == MODEL_LINES && model_beat == LAST_BEAT);
+      expect_start_of_frame <= cut;
 
       model_yc = model_yc + int'(yc_done);
       model_done = model_done + int'(precinct_done);
-      unique case (model)
+      unique case (state)
         MODEL_IDLE: begin
           if (expect_load) begin
             model <= MODEL_LINES;
@@ -459,13 +529,26 @@ module color_vlift_tb;
             model_line = 0;
             model_yc = 0;
             model_done = 0;
+            model_cut = 1'b0;
+            model_flushes = 1'b1;
+            flush_end = -1;
+            done_cycle = -1;
             model_height = heights[drive_frame];
             frames_started <= frames_started + 1;
             $display("bench: frame of %0d lines started at cycle %0d", model_height, cycle);
           end
         end
         MODEL_LINES: begin
-          if (take) begin
+          if (cut) begin
+            // The frame keeps the precincts of its whole line pairs
+            cuts_taken++;
+            model_height = 2 * (model_line / 2);
+            model_cut = 1'b1;
+            model_flushes = model_line >= 2 && model_line % 2 == 0;
+            cut_cycle = cycle;
+            model <= MODEL_AFTER;
+            $display("bench: early start of frame at line %0d beat %0d, cycle %0d", model_line, model_beat, cycle);
+          end else if (take) begin
             model_beat = model_beat + 1;
             if (model_beat == BEATS_PER_LINE) begin
               model_beat = 0;
@@ -477,10 +560,8 @@ module color_vlift_tb;
           end
         end
         default: begin
-          if (model_done == model_height / 2) begin
-            model <= MODEL_IDLE;
-            $display("bench: frame ended at cycle %0d", cycle);
-            frames_ended <= frames_ended + 1;
+          if (model_done == model_height / 2 && done_cycle < 0) begin
+            done_cycle = cycle;
           end
         end
       endcase
@@ -495,25 +576,40 @@ module color_vlift_tb;
   end
 
   // PIX STREAM
+  // A frame cut at an even line n from 2 on is completed by a flush of beats j to 959 tagged
+  // line n, as a whole frame is by a flush of line H.
   int   pix_frame = 0;
   int   pix_index = 0;
-  int   flush_beat = 0;
+  int   flush_count = 0;
   logic flush_before = 1'b0;
   int   pix_beats = 0;
   int   flush_beats = 0;
+
+  function automatic int frame_beats(input int frame);
+    return cut_line[frame] < 0 ? heights[frame] * BEATS_PER_LINE : cut_line[frame] * BEATS_PER_LINE + cut_beat[frame];
+  endfunction
+
+  function automatic bit frame_flushed(input int frame);
+    return cut_line[frame] < 0 || (cut_line[frame] % 2 == 0 && cut_line[frame] >= 2);
+  endfunction
+
+  function automatic int flush_line(input int frame);
+    return cut_line[frame] < 0 ? heights[frame] : cut_line[frame];
+  endfunction
+
+  function automatic int flush_first(input int frame);
+    return cut_line[frame] < 0 ? 0 : cut_beat[frame];
+  endfunction
 
   always @(posedge clk) begin
     flush_before <= pix_valid && pix_flush;
     if (cycle < 3 || !rst_n) begin
       pix_index <= 0;
-      flush_beat <= 0;
+      flush_count <= 0;
       pix_frame <= drive_frame;
     end else if (pix_valid) begin
-      int height;
-
-      height = heights[pix_frame];
       if (!pix_flush) begin
-        if (pix_index >= height * BEATS_PER_LINE) begin
+        if (pix_index >= frame_beats(pix_frame)) begin
           fail("pix beat beyond the frame");
         end else begin
           if (int'(pix_line) != pix_index / BEATS_PER_LINE || int'(pix_beat) != pix_index % BEATS_PER_LINE) begin
@@ -524,34 +620,49 @@ module color_vlift_tb;
                            pix_expected[beat_base[pix_frame] + pix_index], pix_frame, pix_index));
           end
         end
-        pix_index <= pix_index + 1;
-        pix_beats <= pix_beats + 1;
-      end else begin
-        if (pix_index != height * BEATS_PER_LINE) begin
-          fail("flush before the last line");
-        end
-        if (int'(pix_line) != height || int'(pix_beat) != flush_beat) begin
-          fail($sformatf("flush beat tagged line %0d beat %0d", pix_line, pix_beat));
-        end
-        if (flush_beat != 0 && !flush_before) begin
-          fail("gap in the flush");
-        end
-        if (flush_beat == 0 && model_yc < height / 2 - 1) begin
-          fail("flush before the release of its precinct");
-        end
-        flush_beats <= flush_beats + 1;
-        if (flush_beat == LAST_BEAT) begin
-          flush_beat <= 0;
+        if (pix_index + 1 == frame_beats(pix_frame) && !frame_flushed(pix_frame)) begin
           pix_index <= 0;
           pix_frame <= pix_frame + 1;
         end else begin
-          flush_beat <= flush_beat + 1;
+          pix_index <= pix_index + 1;
+        end
+        pix_beats <= pix_beats + 1;
+      end else begin
+        if (pix_index != frame_beats(pix_frame) || !frame_flushed(pix_frame)) begin
+          fail("flush before the last line or after a cut that keeps no line pair");
+        end
+        if (int'(pix_line) != flush_line(pix_frame) || int'(pix_beat) != flush_first(pix_frame) + flush_count) begin
+          fail($sformatf("flush beat tagged line %0d beat %0d, expected line %0d beat %0d", pix_line, pix_beat,
+                         flush_line(pix_frame), flush_first(pix_frame) + flush_count));
+        end
+        if (flush_count != 0 && !flush_before) begin
+          fail("gap in the flush");
+        end
+        if (flush_count == 0 && model_yc < flush_line(pix_frame) / 2 - 1) begin
+          fail("flush before the release of its precinct");
+        end
+        flush_beats <= flush_beats + 1;
+        if (flush_first(pix_frame) + flush_count == LAST_BEAT) begin
+          flush_end = cycle;
+          flush_count <= 0;
+          pix_index <= 0;
+          pix_frame <= pix_frame + 1;
+        end else begin
+          flush_count <= flush_count + 1;
         end
       end
     end
   end
 
   // VL STREAM
+  // A frame cut before two whole lines has no precinct and no rows.
+  function automatic int next_row_frame(input int frame);
+    int next;
+    next = frame;
+    while (next < frame_count && precincts[next] == 0) next++;
+    return next;
+  endfunction
+
   int                    row_frame = 0;
   int                    row_index = 0;
   int                    rows_seen = 0;
@@ -571,7 +682,7 @@ module color_vlift_tb;
     end
     if (cycle < 3 || !rst_n) begin
       row_index <= 0;
-      row_frame <= drive_frame;
+      row_frame <= next_row_frame(drive_frame);
     end else if (vl_valid) begin
       logic [119:0] expected;
 
@@ -585,9 +696,9 @@ module color_vlift_tb;
         fail($sformatf("vl_first %b vl_last %b at row beat %0d", vl_first, vl_last, row_index % BEATS_PER_LINE));
       end
       rows_seen <= rows_seen + 1;
-      if (row_index + 1 == heights[row_frame] / 2 * BEATS_PER_LINE) begin
+      if (row_index + 1 == precincts[row_frame] * BEATS_PER_LINE) begin
         row_index <= 0;
-        row_frame <= row_frame + 1;
+        row_frame <= next_row_frame(row_frame + 1);
       end else begin
         row_index <= row_index + 1;
       end
@@ -611,8 +722,11 @@ module color_vlift_tb;
     if (frames_ended != frame_count) begin
       fail($sformatf("%0d frames ended, expected %0d", frames_ended, frame_count));
     end
-    if (error_permille == 0 && error_pulses != 0) begin
-      fail("error pulses without injected errors");
+    if (error_permille == 0 && error_pulses != cuts_taken) begin
+      fail($sformatf("%0d error pulses for %0d early starts of frame and no other error", error_pulses, cuts_taken));
+    end
+    if (cut_pulses != cuts_taken) begin
+      fail($sformatf("%0d cfg_cut pulses for %0d early starts of frame", cut_pulses, cuts_taken));
     end
     if (error_permille != 0 && error_pulses == 0) begin
       fail("no error pulse with injected errors");
@@ -620,8 +734,8 @@ module color_vlift_tb;
     if (expect_hold != 0 && line_holds == 0) begin
       fail("no line was held for the packer");
     end
-    $display("bench: %0d cycles, %0d pix beats, %0d flush beats, %0d rows, %0d line holds over %0d cycles, %0d error pulses, %0d resets",
-             cycle, pix_beats, flush_beats, rows_seen, line_holds, line_hold_cycles, error_pulses, reset_count);
+    $display("bench: %0d cycles, %0d pix beats, %0d flush beats, %0d rows, %0d line holds over %0d cycles, %0d error pulses, %0d cuts, %0d resets",
+             cycle, pix_beats, flush_beats, rows_seen, line_holds, line_hold_cycles, error_pulses, cuts_taken, reset_count);
     if (failures != 0) begin
       $display("BENCH FAIL: %0d mismatches", failures);
       $fatal(1);

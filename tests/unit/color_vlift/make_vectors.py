@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--heights", required=True, help="comma-separated even heights, one frame each")
     parser.add_argument("--kinds", default="noise", help="comma-separated picture kinds, used in turn")
+    parser.add_argument("--cuts", default="",
+                        help="comma-separated FRAME:LINE:BEAT, an early start of frame at that beat")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--model", type=Path, default=REPOSITORY / "model",
                         help="folder holding wve_model.py")
@@ -47,6 +49,12 @@ def main():
 
     heights = [int(text) for text in args.heights.split(",")]
     kinds = args.kinds.split(",")
+    cuts = {}
+    for text in filter(None, args.cuts.split(",")):
+        frame, line, beat = (int(value) for value in text.split(":"))
+        if not 0 <= frame < len(heights) or not 0 < line * WIDTH // 2 + beat < heights[frame] * WIDTH // 2:
+            raise ValueError(f"cut {text} is not inside a frame")
+        cuts[frame] = (line, beat)
     rng = np.random.default_rng(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
 
@@ -58,10 +66,19 @@ def main():
         for index, height in enumerate(heights):
             if height < 2 or height % 2:
                 raise ValueError(f"height {height} is not even and at least 2")
-            frames.write(f"{height}\n")
+            cut_line, cut_beat = cuts.get(index, (-1, 0))
+            frames.write(f"{height} {cut_line} {cut_beat}\n")
             rgb = picture(kinds[index % len(kinds)], height, rng)
             ycc = np.asarray(wve_model.color_transform(rgb))
-            low, high = wve_model.vertical_rows(ycc)
+
+            # A cut frame keeps the precincts of its whole line pairs, from the picture that the
+            # early start of frame leaves.
+            precincts = height // 2
+            rows_from = ycc
+            if cut_line >= 0:
+                precincts = cut_line // 2
+                rows_from = np.asarray(wve_model.color_transform(wve_model.cut_picture(rgb, cut_line, cut_beat)))
+            low, high = wve_model.vertical_rows(rows_from)
             low, high = np.asarray(low), np.asarray(high)
 
             # Beat b of a line carries columns 2b and 2b+1
@@ -70,7 +87,7 @@ def main():
                     columns = rgb[line, 2 * beat:2 * beat + 2]
                     beats.write(f"{pack(columns.reshape(-1), 8):012x}\n")
                     pix.write(f"{pack(ycc[line, 2 * beat:2 * beat + 2].reshape(-1), 10):015x}\n")
-            for precinct in range(height // 2):
+            for precinct in range(precincts):
                 for beat in range(WIDTH // 2):
                     low_word = pack(low[precinct, 2 * beat:2 * beat + 2].reshape(-1), 10)
                     high_word = pack(high[precinct, 2 * beat:2 * beat + 2].reshape(-1), 10)

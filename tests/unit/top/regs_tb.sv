@@ -41,6 +41,8 @@ module regs_tb;
   logic        rready = 1'b0;
 
   logic        cfg_load = 1'b0;
+  logic        cfg_cut = 1'b0;
+  logic [10:1] cut_lines = '0;
   logic        frame_busy = 1'b0;
   logic        err_line_length = 1'b0;
   logic        err_start_of_frame = 1'b0;
@@ -75,6 +77,8 @@ module regs_tb;
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .cfg_load          (cfg_load),
+    .cfg_cut           (cfg_cut),
+    .cut_lines         (cut_lines),
     .frame_busy        (frame_busy),
     .err_line_length   (err_line_length),
     .err_start_of_frame(err_start_of_frame),
@@ -355,6 +359,41 @@ module regs_tb;
       end
     join
     expect_equal("copy before write", cfg_height, 20);
+
+    // an early start of frame cuts the copy's height to the line pairs it keeps, and HEIGHT
+    // keeps the written value for the next copy
+    @(posedge clk);
+    #1;
+    cut_lines = 10'd7;
+    @(posedge clk);
+    #1;
+    expect_equal("cfg_height without cfg_cut", cfg_height, 20);
+    cfg_cut = 1'b1;
+    @(posedge clk);
+    #1;
+    cfg_cut = 1'b0;
+    cut_lines = 10'd0;
+    expect_equal("cfg_height after a cut", cfg_height, 14);
+    expect_equal("cfg_budget after a cut", cfg_budget, 200);
+    expect_equal("cfg_gain after a cut", cfg_gain[5], 0);
+    expect_equal("cfg_priority after a cut", cfg_priority[20], 3);
+    expect_equal("cfg_enable after a cut", cfg_enable, 1);
+    read_expect(12'h004, 30);
+    read_expect(12'h00c, 1);
+    @(posedge clk);
+    #1;
+    cfg_cut = 1'b1;
+    @(posedge clk);
+    #1;
+    cfg_cut = 1'b0;
+    expect_equal("cfg_height after a cut with no line pair", cfg_height, 0);
+    @(posedge clk);
+    #1;
+    cfg_load = 1'b1;
+    @(posedge clk);
+    #1;
+    cfg_load = 1'b0;
+    expect_equal("cfg_height of the copy after a cut", cfg_height, 30);
     frame_busy = 1'b0;
     read_expect(12'h00c, 0);
 
@@ -394,7 +433,7 @@ module regs_tb;
     expect_equal("rvalid in reset", rvalid, 0);
     expect_equal("bvalid in reset", bvalid, 0);
     repeat (3) @(posedge axil_clk);
-    expect_equal("cfg_height kept", cfg_height, 20);
+    expect_equal("cfg_height kept", cfg_height, 30);
     #1;
     axil_rst_n = 1'b1;
     read_expect(12'h008, 240);
