@@ -46,8 +46,12 @@ Clocks and resets
 - The chip's trees to clk and axil_clk are balanced against the block's
   insertion delay, which is at most 2.7 ns at the slow corner. The measured
   figure at each corner is reported in the README.
-- rst_n and axil_rst_n are asynchronous, active low, and synchronized inside
-  the block. Each resets its own domain only.
+- rst_n and axil_rst_n are asynchronous and active low. Each resets its own
+  domain only, from the second edge of that domain's clock, and must stay
+  low for at least two of its cycles. The handshake outputs of its side
+  fall at once.
+- The video receiver must deliver each line within 1,200 cycles at 1080p60,
+  or buffer about 110 beats (interface specification, section Line pacing).
 
 Timing budgets
 ==============

@@ -328,11 +328,11 @@ cycle, tagged as line H. After the flush it waits until the last precinct of
 the frame has left the output before it takes the next start of frame. This
 is also when the configuration copy is taken.
 
-An early start of frame (doc/interface.rst, section Early start of frame)
-ends the frame where it stands. The beat is dropped, and the copy's height
-becomes the whole line pairs taken (cfg_cut loads cut_lines into it). In an
-even line n >= 2 the flush runs from the next beat to beat 959, tagged as
-line n. Vertical lifting then takes line n - 2 as the line below for those
+An early start of frame (interface specification, section Early start of
+frame) ends the frame where it stands. The beat is dropped, and the copy's
+height becomes the whole line pairs taken (cfg_cut loads cut_lines into it).
+In an even line n >= 2 the flush runs from the early beat's place j to beat
+959, tagged as line n. Vertical lifting then takes line n - 2 as the line below for those
 columns, exactly as at the bottom of a frame, so precinct n/2 - 1 is
 complete and every group is tallied once. In any other line no precinct is
 open, and the block goes straight to waiting for the last precinct. The
@@ -758,7 +758,7 @@ RTL freeze
 ==========
 
 The RTL was first frozen at commit ea6fc6f, the RTL of whole sign-off runs
-14 and 15. Two cases of the second design review (doc/design_review.rst,
+14 and 15. Two cases of the second design review (design review,
 S2 and S4) changed it after that, in commits 041a6cc, 6b0db77 and 2ac1d83:
 the early start of frame and the reset synchronizers. The RTL is frozen
 again at 2ac1d83, with the same outline, which flow/config.mk now holds fixed. After

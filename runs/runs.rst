@@ -176,6 +176,38 @@ checks' own counts in the records.
      - 0 (sign-off 1)
      - 1,311,815
      - `sign-off run <signoff_run.rst>`_
+   * - 16
+     - RTL of 041a6cc (early start of frame, reset synchronizers), 61,853 cells,
+       frozen outline
+     - GDS, sign-off of slack, limits and constraints
+     - +0.214
+     - 0.00
+     - +0.105
+     - 0
+     - 0
+     - not recorded
+     - `second review <second_review.rst>`_
+   * - 17
+     - RTL of 6b0db77, 61,752 cells
+     - whole sign-off, SIGNOFF FAIL (design, record)
+     - +0.343
+     - 0.00
+     - +0.117
+     - 0
+     - 0 (sign-off 0)
+     - 1,298,027
+     - `second review <second_review.rst>`_
+   * - 18
+     - RTL of 2ac1d83, 61,752 cells, ``make signoff`` with ``--record``
+       from a clean build folder
+     - whole sign-off, SIGNOFF PASS
+     - +0.343
+     - 0.00
+     - +0.117
+     - 0
+     - 0 (sign-off 0)
+     - 1,298,027
+     - `second review <second_review.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
