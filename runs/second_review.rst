@@ -22,6 +22,19 @@ frame while beats were still in the vertical lifting, and the lifting clock then
 the SRAM enables set. The sign-off design check then failed a simulation start state of the
 synchronizer, which stood behind an ``ifndef`` on synthesis, and 2ac1d83 removed it.
 
+The cases on the design as it stood
+===================================
+
+The new bench runs were also run, in the four-state simulator, on the RTL of ea6fc6f:
+
+- early_start failed (BENCH FAIL, 50 checks): the early beat was counted, and the block took
+  beats after the cut frame's last line.
+- priority_swap passed: five frames, every precinct exact with two bands at rank 5.
+- pacing showed the stall of S1: at most 128 cycles with a beat due and s_pix_tready low, at
+  frame 2 line 4, 2,160 such cycles in all, with every precinct exact.
+- ``make reset-check`` on that netlist failed: rst_n reached 11,758 endpoints besides its
+  synchronizer, 3,320 of them reset pins.
+
 Runs
 ====
 
