@@ -135,4 +135,9 @@ Not checked
 - A torn configuration copy cannot be shown in RTL simulation, where every bit resets at once.
   ``make reset-check`` shows instead that the reset ports reach no register except the
   synchronizers' first stages. It failed on the netlist of ea6fc6f and passes now.
-- The kit's extra DRC rules and density were not run, as before.
+- The kit's extra DRC rules and density are not part of the whole run, as before. A trial of
+  the extra rules on run 18's layout (``--only drc`` with ``extra_rules = true`` in a copy of
+  the configuration) was stopped after 80 minutes, before its verdict. Four of its six parts
+  had finished with no marker (the latch-up rules LU.a, LU.d and LU.d1, and a group of metal
+  rules from M1.c on); the other two had run for 68 minutes without finishing. Density was not
+  run.
