@@ -30,9 +30,12 @@ for file in "${models[@]}"; do
 done
 command -v poppy > /dev/null || { echo "scan_shift: poppy is not on PATH"; exit 1; }
 
+# The simulator stays in the caller's process group, so that a time limit of the caller
+# stops it as well.
 start=$(date +%s)
-timeout 1800 poppy sim --top wve_scan_tb --seed 1 --threads 1 --build-threads "${THREADS:-3}" -nospecify -I "$out" \
-    "${models[@]}" "$netlist" "$root/tests/scan/wve_scan_tb.sv" > "$out/shift.log" 2>&1 || status=$?
+timeout --foreground 1800 poppy sim --top wve_scan_tb --seed 1 --threads 1 --build-threads "${THREADS:-3}" \
+    -nospecify -I "$out" "${models[@]}" "$netlist" "$root/tests/scan/wve_scan_tb.sv" > "$out/shift.log" 2>&1 \
+    || status=$?
 seconds=$(( $(date +%s) - start ))
 if (( status != 0 )) || ! grep -q '^SCAN PASS' "$out/shift.log"; then
     grep -i -E -m 20 'error|SCAN' "$out/shift.log" || tail -20 "$out/shift.log"
