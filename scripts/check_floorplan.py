@@ -60,13 +60,26 @@ def read_lef(paths):
     return macros
 
 
+def read_via_layers(lef_path, text):
+    """Metal layers that each via of the technology LEF and of the DEF's VIAS section joins."""
+    vias = {}
+    for match in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\b", open(lef_path).read(), re.S | re.M | re.I):
+        vias[match.group(1)] = {layer for layer in re.findall(r"LAYER\s+(\S+)", match.group(2)) if layer in LAYERS}
+    for entry in section(text, "VIAS").split(";"):
+        found = re.search(r"-\s+(\S+).*?\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", entry, re.S)
+        if found:
+            vias[found.group(1)] = {found.group(2), found.group(3)}
+    return vias
+
+
 def section(text, name):
     found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
     return found.group(1) if found else ""
 
 
-def read_def(path):
+def read_def(path, tech_lef):
     text = open(path).read()
+    vias = read_via_layers(tech_lef, text)
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(v) / units for v in re.search(
         r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
@@ -112,9 +125,12 @@ def read_def(path):
             continue
         body = found.group(2)
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0])
+        layers = set(re.findall(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)", body))
+        for via in set(re.findall(r"\)\s+([A-Za-z]\w*)", body)):
+            layers |= vias.get(via, set())
         nets[found.group(1)] = {
             "terms": [(inst, pin) for inst, pin in connections if not re.match(r"-?\d+$", inst)],
-            "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", body)),
+            "layers": layers,
         }
     special_layers = defaultdict(set)
     for entry in section(text, "SPECIALNETS").split(";\n"):
@@ -202,6 +218,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist that sized the outline")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed layout: fill cells are left out of the utilization, and signal nets need wires")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -209,7 +227,7 @@ def main():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     cells = read_lef([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
                       os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef")])
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"))
     components = design["components"]
     report = Report()
 
@@ -230,12 +248,21 @@ def main():
     report.check("utilization", frozen or abs(sized - target) <= 0.5,
                  f"{sized:.1f}% from the synthesized cells (target {target:.0f}%)"
                  + (", outline frozen" if frozen else ""))
+    # Fill cells only close the rows, so the routed layout is measured without them.
+    fill = set(settings["FILL_CELLS"].split())
+    fill_count = sum(1 for c in components.values() if c["master"] in fill)
     placed_cells = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"]
                        for c in components.values()
-                       if c["master"] in cells and not cells[c["master"]]["block"])
+                       if c["master"] in cells and not cells[c["master"]]["block"]
+                       and c["master"] not in fill)
     placed = 100 * (placed_cells + macro_area) / core_area
-    report.check("placed utilization", placed <= float(settings["MAX_PLACED_UTILIZATION"]),
-                 f"{placed:.1f}% with scan and repair (at most {settings['MAX_PLACED_UTILIZATION']}%)")
+    if args.routed:
+        report.check("routed utilization", placed <= float(settings["MAX_PLACED_UTILIZATION"]),
+                     f"{placed:.1f}% with scan, clock tree, repair and diodes, {fill_count} fill cells left out"
+                     f" (at most {settings['MAX_PLACED_UTILIZATION']}%)")
+    else:
+        report.check("placed utilization", placed <= float(settings["MAX_PLACED_UTILIZATION"]),
+                     f"{placed:.1f}% with scan and repair (at most {settings['MAX_PLACED_UTILIZATION']}%)")
 
     # MACROS
     boxes = {}
@@ -342,6 +369,16 @@ def main():
     signal_layers |= {pin["layer"] for pin in pins.values() if not pin["special"] and pin["layer"]}
     report.check("signal layers", high == "Metal5" and signal_layers <= allowed,
                  f"router {settings['SIGNAL_LAYERS']}, used {' '.join(sorted(signal_layers)) or 'none'}")
+    if args.routed:
+        # A net with two or more pins and no wire is open, and would leave the layer check
+        # above with nothing to read.
+        open_nets = sorted(name for name, net in design["nets"].items()
+                           if len(net["terms"]) > 1 and not net["layers"])
+        routed = sum(1 for net in design["nets"].values() if net["layers"])
+        text = f"{routed} of {len(design['nets'])} nets routed"
+        if open_nets:
+            text += f", {len(open_nets)} with pins but no wire, such as {', '.join(open_nets[:3])}"
+        report.check("signal routing", routed > 0 and not open_nets, text)
     supply_layers = set().union(*design["special_layers"].values()) if design["special_layers"] else set()
     supply_pins = {name: pin["layers"] for name, pin in pins.items() if pin["special"]}
     grid_ok = ("TopMetal2" not in supply_layers and {"Metal5", "TopMetal1"} <= supply_layers

@@ -28,9 +28,54 @@ foreach clock [all_clocks] {
     report_clock_latency -clocks [get_name $clock] -digits 3
 }
 
+# SINKS
+# Rising-edge arrival at every register and SRAM clock pin of each clock, the latest at the late
+# derate and the earliest at the early derate. The SRAMs are added by name as well, in case the
+# timer does not count a memory among the registers.
+set srams [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sinks {}
+    foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
+        dict set sinks [get_full_name $pin] $pin
+    }
+    foreach sram $srams {
+        set pin [get_pins -of_objects $sram -filter "lib_pin_name == A_CLK"]
+        if {$name in [lmap sram_clock [get_property $pin clocks] {get_name $sram_clock}]} {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+    set latest ""
+    set earliest ""
+    set unclocked 0
+    dict for {pin_name pin} $sinks {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]
+                || abs($late) > 1e3 || abs($early) > 1e3} {
+            incr unclocked
+            continue
+        }
+        if {$latest eq "" || $late > $latest} {
+            set latest $late
+            set latest_pin $pin_name
+        }
+        if {$earliest eq "" || $early < $earliest} {
+            set earliest $early
+            set earliest_pin $pin_name
+        }
+    }
+    if {$latest eq ""} {
+        puts "SINKS $name 0 $unclocked"
+    } else {
+        puts [format "SINKS %s %d %d %.6f %.6f %s %s" $name [dict size $sinks] $unclocked $latest $earliest \
+            $latest_pin $earliest_pin]
+    }
+}
+
 # SRAM CLOCK OFFSET
 # Each SRAM clock against the clock arrivals at the registers that take its read data.
-foreach sram [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] {
+foreach sram $srams {
     set clock_pin [get_pins -of_objects $sram -filter "lib_pin_name == A_CLK"]
     set outputs [get_pins -of_objects $sram -filter "lib_pin_name =~ A_DOUT*"]
     set total 0.0

@@ -1,4 +1,6 @@
 source flow/setup.tcl
+set design [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : $::env(NETLIST)}]
+puts "reset reach on $design"
 
 # FUNCTIONAL MODE
 set_case_analysis 0 [get_ports scan_en]
@@ -86,6 +88,7 @@ proc endpoints {reached} {
 # CHECK
 set report_file $::env(STAGE_OUT).rpt
 set stream [open $report_file w]
+puts $stream "design $design"
 set faults 0
 foreach port {rst_n axil_rst_n} {
     set first [first_stage_pins $synchronizer($port)]
@@ -128,11 +131,11 @@ foreach port {rst_n axil_rst_n} {
         }
     }
     if {[llength $others]} {
-        puts "FAULT: $port reaches [llength $others] endpoints besides its synchronizer's first\
-            stage and its handshake outputs, for example:"
         set asynchronous_first [lsort -command {apply {{a b} {
             expr {[dict exists $::async_register $b] - [dict exists $::async_register $a]}
         }}} $others]
+        puts "FAULT: $port reaches [llength $others] other endpoints ([lindex $asynchronous_first 0] first)\
+            besides its synchronizer's first stage and its handshake outputs:"
         foreach endpoint [lrange $asynchronous_first 0 7] {
             puts "  $endpoint"
         }
