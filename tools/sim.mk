@@ -33,3 +33,26 @@ bench-4state:
 	  else echo "$$name: FAIL (exit $$code), see $$log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# WORKLOAD
+# The workload test alone, for the allocator's decision time in the hand-off report: on the RTL,
+# and on a netlist with the kit's cell models and no timing. The log keeps the wall time.
+WORKLOAD_NETLIST ?= $(FINAL).v
+
+define workload_run
+mkdir -p $(@D)
+SECONDS=0; status=0; \
+timeout 1800 poppy sim --top wve_tb --seed 1 --threads 1 --build-threads $(VERIF_THREADS) -nospecify \
+  $(SIM_MODELS) $(1) tb/wve_tb.sv +test=workload > $@.part 2>&1 || status=$$?; \
+echo "wall time $$SECONDS s" >> $@.part; \
+if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $@.part; then \
+  grep -m 20 -E 'FAIL|rror' $@.part || tail -20 $@.part; echo "$@: simulation failed (exit $$status)"; exit 1; fi
+mv $@.part $@
+endef
+
+%/workload_rtl.log: tb/wve_tb.sv design.json $(wildcard rtl/*.sv tb/vectors/workload.*)
+	$(call workload_run,$(RTL_FILES))
+
+%/workload_final.log: tb/wve_tb.sv $(wildcard tb/vectors/workload.*)
+	test -s $(WORKLOAD_NETLIST) || { echo "$(WORKLOAD_NETLIST): missing or empty"; exit 1; }
+	$(call workload_run,$(WORKLOAD_NETLIST))
