@@ -2,8 +2,9 @@ source flow/setup.tcl
 
 # TOPMETAL1 SUPPLY PINS
 # The TopMetal1 straps are the block's VDD and VSS pins. They and their vias are taken out of this
-# session's grid, never saved, so that the abstract closes only Metal1 to Metal5 and the chip can
-# land its TopMetal2 vias on the pins.
+# session's grid, never saved, or the abstract would close TopMetal1 over the pins as well. The
+# writer can only close a layer whole or copy its shapes, so the TopMetal1 obstruction outside the
+# pins is added to the written LEF afterwards.
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} continue
