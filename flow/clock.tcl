@@ -14,6 +14,33 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
+# CLOCK BALANCE
+# axil_clk comes from clk's source and the transfers between them are timed, but its tree is a
+# quarter as deep, so every transfer into clk needed over a nanosecond of hold cells. Buffers at
+# the root of axil_clk bring its mean register arrival at the slow corner to within half a buffer
+# of clk's. The SDC is read again so that the axil_clk port budgets follow the later arrival.
+estimate_parasitics -placement
+set balance_net [get_nets -of_objects [get_ports axil_clk]]
+lassign [[lindex [[[ord::get_db_block] findNet axil_clk] getITerms] 0] getAvgXY] found x y
+set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+set step 0.0
+set added 0
+while {[set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]] > $step / 2} {
+    if {$added == 40} {
+        error "axil_clk still $gap ns ahead of clk after $added balance buffers"
+    }
+    set before [mean_clock_arrival axil_clk slow]
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net $balance_net -location $location \
+        -buffer_name clock_balance -net_name clock_balance_net
+    estimate_parasitics -placement
+    set step [expr {[mean_clock_arrival axil_clk slow] - $before}]
+    incr added
+}
+puts [format "axil_clk balance buffers: %d, mean arrival behind clk: slow %.3f ns, fast %.3f ns" $added \
+    [expr {[mean_clock_arrival axil_clk slow] - [mean_clock_arrival clk slow]}] \
+    [expr {[mean_clock_arrival axil_clk fast] - [mean_clock_arrival clk fast]}]]
+read_sdc $::env(SDC_FUNC)
+
 # SRAM CLOCK TAPS
 # The tree gives the SRAMs branches as deep as the registers around them. Each SRAM clock pin is
 # moved up its own branch to the buffer input that lies closest to SRAM_CLOCK_LEAD ahead of the
@@ -86,7 +113,7 @@ foreach inst $srams {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -64,6 +64,8 @@ export CLOCK_CLUSTER_DIAMETER := 60
 export HOLD_MARGIN := 0.1
 export INSERTION_LIMIT := 2.7
 export SRAM_CLOCK_LEAD := 0.5
+# Delays the root of axil_clk to the insertion of clk.
+export CLOCK_BALANCE_BUFFER := sg13g2_buf_4
 
 # GLOBAL ROUTE
 # Metal2 takes most of the pin access, so it keeps the largest reserve.

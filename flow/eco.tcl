@@ -18,7 +18,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     read_sdc $::env(SDC_FUNC)
     repair_timing -setup
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_hold $::env(HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental
 

@@ -58,7 +58,7 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 read_sdc $::env(SDC_FUNC)
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

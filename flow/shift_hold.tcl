@@ -5,7 +5,7 @@ file mkdir $reports
 # SHIFT HOLD
 # Functional mode holds scan_en at 0, so the chains' own paths are repaired here in shift mode.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
