@@ -208,6 +208,16 @@ checks' own counts in the records.
      - 0 (sign-off 0)
      - 1,298,027
      - `second review <second_review.rst>`_
+   * - 19
+     - same; trials of the clock stage from the placed database
+     - GDS of each trial, sign-off of slack and electrical
+     - +0.285 (kept trial)
+     - 0.00
+     - +0.119
+     - 0
+     - not run
+     - 1,284,668
+     - `inserted buffers <inserted_buffers.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
