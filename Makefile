@@ -106,10 +106,12 @@ $(FINAL).odb: $(FLOW)/5_4_repair.odb $(LAYOUT_DEPS) flow/final.tcl
 
 final: $(FINAL).odb
 
-$(FINAL).gds: $(FINAL).odb scripts/merge_gds.py
+# The merged layout is filled into the final GDS by mk/fill.mk.
+$(FINAL).gds: $(FINAL).odb scripts/merge_gds.py scripts/fill_gds.py scripts/kit_fill.py mk/fill.mk
 	$(PYTHON) scripts/merge_gds.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
-	  --gds $(CELL_GDS) $(SRAM_GDS) --map $(GDS_MAP) --top wve --out $@ > $(FLOW)/logs/gds.log 2>&1 \
+	  --gds $(CELL_GDS) $(SRAM_GDS) --map $(GDS_MAP) --top wve --out $(MERGED_GDS) > $(FLOW)/logs/gds.log 2>&1 \
 	  || { tail -20 $(FLOW)/logs/gds.log; exit 1; }
+	$(call fill_gds,$(MERGED_GDS),$@)
 
 gds: $(FINAL).gds
 

@@ -17,11 +17,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# The kit's extra DRC rules run on one core and had not finished after 77 minutes on this
-# 3.0 x 2.3 mm die, so the whole run checks the main rules only, as a release run does. The
-# extra rules and density are not run.
+# The kit's extra DRC rules take over two hours on this 3.0 x 2.3 mm die, so the whole run checks
+# the main rules, as a release run does, and the extra rules run apart with a copy of this file.
+# Density is checked on the filled GDS that mk/fill.mk writes.
 [decks]
 extra_rules = false
+density = true
 
 [[mode]]
 name = "func"
