@@ -5,25 +5,219 @@ Integration notes
 Mandala-WVE is delivered as a flat hard macro with its GDS, LEF, the
 signed-off netlist, the SDC of each mode and Liberty timing models at the
 slow and fast corners. These notes give what the chip team needs to place,
-connect and time it. Ports and registers are in the interface
+connect, power and time it. Ports and registers are in the interface
 specification, and the outline, SRAMs and budgets in the block
 specification.
 
 Placement and connection
 ========================
 
-- The macro is a rectangle of 1.3 to 1 (block specification, section Size
-  and outline). The pixel input pins are on the west edge, the codestream
-  pins on the east edge, and the AXI4-Lite, scan, clock and reset pins on the
-  south edge.
-- Signal pins are on Metal3 (west and east) and Metal4 (south). The block
-  routes signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1,
-  so the chip may route over it on TopMetal2 only.
-- VDD and VSS are TopMetal1 straps across the whole block. The chip connects
-  them from TopMetal2.
-- The static IR-drop limit of 3% a rail is shared between the levels,
-  because their drops add. The block's own share and its measured drop are
-  in the README once the sign-off run has measured them.
+The macro is a rectangle of 3,000.96 x 2,309.58 um, 1.3 to 1 (block
+specification, section Size and outline). The pixel input pins are on the
+west edge, the codestream pins on the east edge, and the AXI4-Lite, scan,
+clock and reset pins on the south edge. Every signal pin is a single
+rectangle of minimum width that starts at the block's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge, span (um)
+     - layer
+     - pin (um)
+     - inputs
+     - outputs
+   * - s_pix_*
+     - west, y 1,398.92 to 1,463.38
+     - Metal3
+     - 0.72 x 0.20
+     - 51
+     - 1
+   * - m_cs_*
+     - east, y 991.94 to 1,076.56
+     - Metal3
+     - 0.72 x 0.20
+     - 1
+     - 67
+   * - clk, axil_clk, rst_n, axil_rst_n
+     - south, x 1,397.18 to 1,401.70
+     - Metal4
+     - 0.20 x 0.72
+     - 4
+     -
+   * - s_axil_*
+     - south, x 1,402.94 to 1,768.90
+     - Metal4
+     - 0.20 x 0.72
+     - 65
+     - 41
+   * - scan_en, test_mode, scan_in, scan_out
+     - south, x 1,231.58 to 1,348.42
+     - Metal4
+     - 0.20 x 0.72
+     - 18
+     - 16
+
+Pins on the west and east edges stand 1.26 um apart and those on the south
+edge at least 1.44 um, three routing tracks of their layer. The chip reaches
+them from outside the outline, on their own layer.
+
+The block routes signals on Metal2 to Metal5 and its grid on Metal5 and
+TopMetal1. The chip may route over it on TopMetal2 only.
+
+The abstract
+============
+
+``make handoff`` writes the abstract (wve.lef) from the final database. The
+chip's router sees this in it:
+
+- one macro of class BLOCK, 3,000.96 x 2,309.58 um, with 264 signal pins and
+  the supply pins VDD and VSS
+- obstructions on Metal1, Metal2, Metal3, Metal4 and Metal5, each one
+  rectangle over the whole outline, so that the chip routes nothing through
+  the block below TopMetal1
+- on TopMetal1, the VDD and VSS pins (section Power) and an obstruction over
+  the rest of the outline
+- nothing on TopMetal2, which is left to the chip
+- antenna data on every signal pin that has a cell behind it (section
+  Antennas)
+
+TopMetal1 is obstructed over the whole outline except the VDD and VSS pins
+and a ring of 1.64 um around them, the layer's minimum spacing in the kit's
+technology LEF. The chip can land TopVia2 cuts on the pins, but its router
+cannot use TopMetal1 over the block, where the block's GDS carries density
+fill between the straps. ``make handoff`` checks the abstract for this and
+reads it back in OpenROAD.
+
+Power
+=====
+
+VDD and VSS are vertical TopMetal1 straps, 2.2 um wide, each running the
+whole height of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - first and last x (left edge, um)
+     - pitch (um)
+   * - VDD
+     - 50
+     - 24.075 and 2,972.405
+     - 60.17
+   * - VSS
+     - 49, and four short segments in the channels beside the corner SRAMs
+     - 54.16 and 2,942.32
+     - 60.17
+
+A VDD strap and a VSS strap are 30.085 um apart, which leaves 27.885 um of
+TopMetal1 between them. The chip connects the straps from TopMetal2, which
+runs horizontally, with a column of TopVia2 cuts at each crossing. A 0.9 um
+cut with its 0.5 um enclosure fits the 2.2 um strap.
+
+IR drop
+-------
+
+The static drop limit is 3% of the 1.2 V supply on each rail, as the
+requirements state. The drop of the chip's grid down to the block's pins
+and the drop inside the block add, so we share the limit between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of each rail
+     - drop
+     - at 1.2 V
+   * - limit, chip and block together
+     - 3%
+     - 36 mV
+   * - block, from its TopMetal1 pins to the cells
+     - 0.5%
+     - 6 mV
+   * - block, measured on VDD, the worse rail
+     - 0.074%
+     - 0.89 mV
+   * - block, measured on VSS
+     - 0.052%
+     - 0.62 mV
+   * - chip, from its supply to the block's TopMetal1 pins
+     - 2.5%
+     - 30 mV
+
+The measured drop is the sign-off command's ir check, at the workload's
+power at the typical corner, with the supply held at every TopMetal1 pin
+shape. Whole sign-off run 20 gave 0.892 mV (0.074%) on VDD and 0.618 mV
+(0.052%) on VSS. On run 18's layout the worst VDD point was at the clk root
+buffer.
+
+The block keeps 0.5% although it uses less than a sixth of that. The
+measured figure holds every strap at the supply over its whole length, so
+the drop along the straps between the chip's TopMetal2 crossings falls in
+the block's share, as does any activity above the simulated workload. The
+chip's path through the package, the pads and its own grid carries the
+current of the whole chip, so it keeps the larger share. A chip analysis
+that takes the block's grid in flat may use the whole 3% at the block's
+cells instead. The measured 0.074% then leaves the chip 2.926% (35.1 mV).
+
+Antennas
+========
+
+The abstract carries the LEF 5.8 antenna data that a chip router needs to
+check and repair its own nets at the block's edge. Inside the block each
+input drives exactly one cell and each output is driven by one cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - cell inside the block
+     - ANTENNAGATEAREA (um2)
+     - ANTENNADIFFAREA (um2)
+   * - s_pix_tdata
+     - hold delay cell (sg13g2_dlygate4sd2_1 or sd3_1)
+     - 0.1092
+     -
+   * - clk, axil_clk, s_pix_tvalid, s_pix_tuser
+     - sg13g2_buf_16
+     - 1.4508
+     -
+   * - other inputs
+     - sg13g2_buf_1, _2, _4 or _8
+     - 0.1807 to 0.7254
+     -
+   * - 27 unread AXI4-Lite inputs
+     - none
+     - none
+     -
+   * - every output
+     - sg13g2_buf_1
+     -
+     - 0.7086
+
+The unread inputs are s_axil_araddr[1:0], s_axil_awaddr[1:0],
+s_axil_wdata[31:11] and s_axil_wstrb[3:2]. No gate lies behind them, and
+they carry no antenna data. Every other input also carries ANTENNAMODEL
+OXIDE1 and the largest cumulative ratios inside the block
+(ANTENNAMAXAREACAR at most 46.3, on s_pix_tdata[42], against the kit's limit
+of 200). A pin with a wire inside the block carries its partial metal and
+cut areas. Every output's diffusion area is above the 0.16 um2 at which the
+kit allows its larger ratio, so nets that the block drives are protected by
+its drivers.
+
+The smallest gate behind a pin is the hold delay cell of s_pix_tdata. With
+the ratio already used inside, its 0.1092 um2 leaves the chip roughly 17 um2
+of metal on the net before a diode or a jump to a higher layer is needed
+near the pin. The chip's antenna check and repair read these values from
+the abstract and need no other rule for the block.
+
+The router writes these values with the abstract. ``make handoff`` then
+compares them with the final netlist (scripts/check_abstract_antennas.py).
+It sums the gate areas of the cell inputs on each input's net and the
+diffusion areas on each output's net, from the cells' own LEF, and fails if
+a value is missing or differs by more than 0.001 um2. On the final layout
+of the frozen RTL (2ac1d83) every value matched exactly. The cumulative
+ratios and partial areas are the router's and are not checked again.
 
 Clocks and resets
 =================
@@ -45,13 +239,79 @@ Clocks and resets
   clk. The transfers between the domains are timed paths, not crossings.
 - The chip's trees to clk and axil_clk are balanced against the block's
   insertion delay, which is at most 2.7 ns at the slow corner. The measured
-  figure at each corner is reported in the README.
+  figure at each corner is given in section Measured figures.
 - rst_n and axil_rst_n are asynchronous and active low. Each resets its own
   domain only, from the second edge of that domain's clock, and must stay
   low for at least two of its cycles. The handshake outputs of its side
   fall at once.
 - The video receiver must deliver each line within 1,200 cycles at 1080p60,
   or buffer about 110 beats (interface specification, section Line pacing).
+
+Measured figures
+================
+
+``make handoff`` writes the two figures that the requirements ask for into
+wve_figures.txt beside the views. These are run 20's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - final netlist
+     - limit
+   * - allocator's worst decision time, workload run (4 frames, 32
+       precincts, 129,215 cycles)
+     - 29 cycles
+     - 29 cycles
+     - 32 cycles
+
+The final netlist runs with the kit's cell and SRAM models and without
+timing, so it shows the logic in gates, not the delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - latest arrival (ns)
+     - earliest arrival (ns)
+     - clock pins
+   * - clk
+     - slow
+     - 2.033
+     - 1.028
+     - 11,162
+   * - clk
+     - typical
+     - 1.366
+     - 0.702
+     - 11,162
+   * - clk
+     - fast
+     - 0.988
+     - 0.515
+     - 11,162
+   * - axil_clk
+     - slow
+     - 1.953
+     - 1.726
+     - 231
+   * - axil_clk
+     - typical
+     - 1.234
+     - 1.083
+     - 231
+   * - axil_clk
+     - fast
+     - 0.846
+     - 0.735
+     - 231
+
+Arrivals are at the register and SRAM clock pins, from the clock port, on
+the extracted final layout. The limit is 2.7 ns at the slow corner. The
+axil_clk tree is delayed at its root to clk's mean arrival, so the chip
+balances both clock ports to about the same figure.
 
 Timing budgets
 ==============
@@ -110,6 +370,170 @@ The framer may hold m_cs_tready low for at most 32 cycles in each precinct
 (interface specification, section Framer contract). Beyond that the block
 stays correct but holds the pixel input between lines.
 
+SRAM test
+=========
+
+The block holds eight RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, four in the
+vertical lifting and four in the precinct buffer. The requirements planned
+seven (block specification, section Deviations from the requirements). We
+counted eight instances of wve_sram in the RTL and eight SRAMs in the final
+netlist.
+
+Release 1.0 gives the chip no way to test the SRAMs. Each SRAM's BIST port is
+tied off inside the block, identically on all eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - bits
+     - tied to
+   * - A_BIST_EN
+     - 1
+     - 0
+   * - A_BIST_CLK
+     - 1
+     - 0
+   * - A_BIST_MEN, A_BIST_WEN, A_BIST_REN
+     - 1 each
+     - 0
+   * - A_BIST_ADDR
+     - 10
+     - 0
+   * - A_BIST_DIN
+     - 64
+     - 0
+   * - A_BIST_BM
+     - 64
+     - 0
+   * - A_DLY
+     - 1
+     - 1, as the SRAM's datasheet asks
+   * - A_BM
+     - 64
+     - 1 (every bit written)
+
+In the final netlist each of these bits is driven by its own tie cell
+(sg13g2_tielo for the BIST pins, sg13g2_tiehi for A_DLY and A_BM). The SRAMs
+are black boxes to scan. The scan chains reach their read-data registers but
+test no bit cell, and no pattern set covers the arrays. Coding known
+pictures and comparing the codestream with the reference model exercises
+the words that the coding uses, but it is no memory test.
+
+Because the ties are inside the macro, a memory test needs a new release of
+the block. It can take one of two forms:
+
+- A memory BIST controller inside the block, on clk, that runs a march test
+  on all eight SRAMs through their BIST ports and compares A_DOUT there. It
+  needs a start input and done and fail outputs (a fail bit for each SRAM
+  locates a fault). These are static at the chip, so they need no timing
+  budget there. The controller would be timed in the block's sign-off as a
+  third mode.
+- The BIST ports brought out to the block's edge for the chip's own
+  controller or test wrapper. That takes A_BIST_EN, a BIST clock, A_BIST_WEN,
+  A_BIST_REN, A_BIST_ADDR[9:0], A_BIST_DIN[63:0] and A_BIST_BM[63:0] shared by
+  the eight SRAMs, one A_BIST_MEN for each SRAM, and the selected SRAM's
+  A_DOUT through a 64-bit multiplexer with a 3-bit select. That is about
+  150 inputs and 64 outputs.
+
+The second form has timing costs at the chip. The BIST inputs have the
+functional inputs' setup and hold, up to 1.05 ns of hold at the slow corner
+(block specification, section SRAM input hold), and the clock-to-A_DOUT time
+of 7.27 to 7.46 ns at that corner leaves no room for a route to the chip in
+one cycle at 111.375 MHz. The read data must therefore be registered in the
+block or read at a lower clock. The BIST clock must reach the eight SRAMs
+through a tree balanced like clk's. In both forms nothing may access an SRAM
+in the cycle before or after A_BIST_EN changes, as the datasheet states.
+
+Fill and density
+================
+
+The abstract closes Metal1 to Metal5 over the whole block and TopMetal1
+outside the supply pins, so the chip can neither route nor fill there. The
+chip's density rules still cover the block's area, so the block carries its
+own fill. The GDS stage fills the merged layout in the block's top cell, on
+the kit's filler datatypes:
+
+- TopMetal1 between the straps, by the kit's TopMetal filler macro run from
+  the installed kit
+- Metal1 to Metal5, by square tiles at the kit's fill widths and spaces,
+  sparser on Metal4 and Metal5 to stay under the 60% global limit
+- Activ, by tiles at the largest fill width and the smallest space, only
+  outside every cell and clear of the cells' wells and diffusions
+
+The kit's own Activ pattern left Activ at 32.7% over the block, under the
+35% global minimum, because Activ fill can go only outside the cells, about
+5% of the block. GatPoly needs no fill. Fill keeps 3 um inside the outline
+(1.5 um for Activ), so that no shape of the chip outside the block can break
+a fill rule.
+
+The density of the filled GDS of run 20, by layer, against the kit's rules
+(``make density``; windows of 800 um at a step of 400 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global
+     - global limits
+     - windows, lowest and highest
+     - window limits
+   * - Activ
+     - 35.36%
+     - 35 to 55%
+     - 30.70 to 39.24%
+     - 25 to 65%
+   * - GatPoly
+     - 25.20%
+     - 15% at least
+     -
+     -
+   * - Metal1
+     - 48.58%
+     - 35 to 60%
+     - 42.75 to 55.84%
+     - 25 to 75%
+   * - Metal2
+     - 48.17%
+     - 35 to 60%
+     - 34.82 to 60.93%
+     - 25 to 75%
+   * - Metal3
+     - 51.12%
+     - 35 to 60%
+     - 37.82 to 63.17%
+     - 25 to 75%
+   * - Metal4
+     - 49.14%
+     - 35 to 60%
+     - 35.49 to 56.15%
+     - 25 to 75%
+   * - Metal5
+     - 47.24%
+     - 35 to 60%
+     - 40.24 to 50.11%
+     - 25 to 75%
+   * - TopMetal1
+     - 28.81%
+     - 25 to 70%
+     -
+     -
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+     -
+     -
+
+Before fill, on run 18's layout, Metal1 to Metal5 stood at 4 to 25% and
+TopMetal1 at 7.3%. The sign-off's drc runs the kit's density deck on the
+filled GDS. Its only marker is TM2.c, the global TopMetal2 minimum, which the
+block cannot meet because the requirements leave TopMetal2 to the chip. It
+stands in the sign-off's pending list. The chip meets TM2.c over the whole
+die with its own TopMetal2, over the block as elsewhere.
+
+The chip must add no fill inside the block's outline below TopMetal2. On
+TopMetal2 it routes and fills over the block under its own rules, since the
+block draws nothing there.
 Hand-off views
 ==============
 
@@ -128,8 +552,8 @@ routed block, so a new layout gives new views with the same names.
      - the routed block merged with the kit's cell and SRAM layouts
    * - abstract
      - wve.lef
-     - every port as a pin, obstructions over the whole outline on Metal1
-       to Metal5, and VDD and VSS as TopMetal1 pins
+     - every port as a pin with its antenna data, obstructions over the whole
+       outline on Metal1 to Metal5, and VDD and VSS as TopMetal1 pins
    * - netlist
      - wve.v
      - the final netlist of the routed block
@@ -137,8 +561,14 @@ routed block, so a new layout gives new views with the same names.
      - wve.spef
      - extracted from the routed block
    * - constraints
-     - wve_func.sdc, wve_shift.sdc
-     - the block's SDC of each mode
+     - wve_func.sdc, wve_shift.sdc (slow corner), wve_func_fast.sdc,
+       wve_shift_fast.sdc (fast corner)
+     - the block's SDC of each mode, with the port delays resolved at that
+       corner
+   * - measured figures
+     - wve_figures.txt
+     - the allocator's worst decision time and the clock insertion delay at
+       each corner (section Measured figures)
    * - timing models
      - wve_slow.lib, wve_fast.lib
      - the block as one Liberty cell at the slow corner (1.08 V, 125 C) and
@@ -159,14 +589,281 @@ Notes on the views:
   mode is timed at the chip with the netlist, the SPEF and wve_shift.sdc.
 - The models carry the block's clock insertion delay on clk and axil_clk,
   and the chip's trees are balanced against it.
-- Both SDC files take the port budgets from the sign-off command's clock
-  arrival procedures (``at_mean_arrival``), so they are read where that
-  command is installed.
+- The block's port budgets count from the clock arrival at its registers,
+  which differs by corner. The committed constraints take that arrival from
+  procedures of the sign-off command, which the chip does not have. The
+  hand-off SDC holds the budgets as plain delays from the clock ports, one
+  file for each mode and corner, and its first line names both. A file must
+  be used only at its own corner, with that corner's timing model. Read at
+  the fast corner, a slow-corner file gives hold budgets about 0.95 ns
+  optimistic on clk and 1.0 ns on axil_clk.
+
+Each hand-off SDC is read in a session without the sign-off procedures and
+its port times are compared with the committed constraints at the same
+corner, on the final layout of run 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - commands
+     - port delays compared
+     - largest difference (ns)
+   * - wve_func.sdc (slow)
+     - 752
+     - 203
+     - 0.000003
+   * - wve_func_fast.sdc
+     - 752
+     - 203
+     - 0.000002
+   * - wve_shift.sdc (slow)
+     - 801
+     - 235
+     - 0.000002
+   * - wve_shift_fast.sdc
+     - 801
+     - 235
+     - 0.000002
+
+Every port of a clock group moves by the same amount from the slow to the
+fast file: input delays by -0.953 (min) and -1.073 ns (max) on clk and by
+-0.995 and -1.114 ns on axil_clk, and output delays by the opposite amounts.
+
+Timing models against flat timing
+---------------------------------
+
+Each model's port arcs are compared with flat timing of the final netlist
+and SPEF in the same corner, one corner a session. Setup and hold are
+counted from the clock edge at the port without uncertainty, and every
+figure is the mean over the group, with the largest single-port difference
+beside it. Differences are the model's figure minus the flat one. The
+tables are those that ``make handoff`` wrote for run 20:
+
+.. list-table:: Timing model against flat timing, slow corner
+   :header-rows: 1
+
+   * - group
+     - arc
+     - ports
+     - model (ns)
+     - flat (ns)
+     - difference (ns)
+     - largest by port (ns)
+   * - s_pix_* inputs
+     - setup
+     - 51
+     - 1.0976
+     - 1.0976
+     - 0.0000
+     - -0.0000
+   * - s_pix_* inputs
+     - hold
+     - 51
+     - 1.2349
+     - 1.2349
+     - 0.0000
+     - 0.0000
+   * - m_cs_tready
+     - setup
+     - 1
+     - 1.3697
+     - 1.3697
+     - 0.0000
+     - 0.0000
+   * - m_cs_tready
+     - hold
+     - 1
+     - 1.1641
+     - 1.1641
+     - 0.0000
+     - 0.0000
+   * - s_axil_* inputs
+     - setup
+     - 65
+     - 1.9402
+     - 1.9402
+     - 0.0000
+     - 0.0093
+   * - s_axil_* inputs
+     - hold
+     - 65
+     - 1.2385
+     - 1.2385
+     - 0.0000
+     - 0.0352
+   * - m_cs_* outputs
+     - clock to output, max
+     - 67
+     - 2.8858
+     - 2.8842
+     - 0.0016
+     - 0.0016
+   * - m_cs_* outputs
+     - clock to output, min
+     - 67
+     - 2.2979
+     - 2.2980
+     - -0.0001
+     - -0.0016
+   * - s_pix_tready
+     - clock to output, max
+     - 1
+     - 5.0035
+     - 4.9988
+     - 0.0047
+     - 0.0047
+   * - s_pix_tready
+     - clock to output, min
+     - 1
+     - 3.2210
+     - 3.2211
+     - -0.0001
+     - -0.0001
+   * - s_axil_* outputs
+     - clock to output, max
+     - 41
+     - 3.4015
+     - 3.3999
+     - 0.0017
+     - 0.0017
+   * - s_axil_* outputs
+     - clock to output, min
+     - 41
+     - 2.2485
+     - 2.2486
+     - -0.0001
+     - -0.0001
+
+.. list-table:: Timing model against flat timing, fast corner
+   :header-rows: 1
+
+   * - group
+     - arc
+     - ports
+     - model (ns)
+     - flat (ns)
+     - difference (ns)
+     - largest by port (ns)
+   * - s_pix_* inputs
+     - setup
+     - 51
+     - 0.4743
+     - 0.4743
+     - -0.0000
+     - -0.0000
+   * - s_pix_* inputs
+     - hold
+     - 51
+     - 0.6249
+     - 0.6249
+     - -0.0000
+     - 0.0000
+   * - m_cs_tready
+     - setup
+     - 1
+     - 0.5072
+     - 0.5072
+     - -0.0000
+     - -0.0000
+   * - m_cs_tready
+     - hold
+     - 1
+     - 0.5869
+     - 0.5869
+     - 0.0000
+     - 0.0000
+   * - s_axil_* inputs
+     - setup
+     - 65
+     - 0.7412
+     - 0.7412
+     - 0.0000
+     - 0.0055
+   * - s_axil_* inputs
+     - hold
+     - 65
+     - 0.5516
+     - 0.5516
+     - -0.0000
+     - 0.0097
+   * - m_cs_* outputs
+     - clock to output, max
+     - 67
+     - 1.2984
+     - 1.2973
+     - 0.0012
+     - 0.0012
+   * - m_cs_* outputs
+     - clock to output, min
+     - 67
+     - 1.0335
+     - 1.0336
+     - -0.0001
+     - -0.0001
+   * - s_pix_tready
+     - clock to output, max
+     - 1
+     - 2.1990
+     - 2.1985
+     - 0.0005
+     - 0.0005
+   * - s_pix_tready
+     - clock to output, min
+     - 1
+     - 1.4471
+     - 1.4471
+     - -0.0001
+     - -0.0001
+   * - s_axil_* outputs
+     - clock to output, max
+     - 41
+     - 1.4324
+     - 1.4310
+     - 0.0014
+     - 0.0014
+   * - s_axil_* outputs
+     - clock to output, min
+     - 41
+     - 0.9620
+     - 0.9621
+     - -0.0001
+     - -0.0001
+
+The check allows a model to be at most 0.002 ns more optimistic than flat
+timing, the rounding of its tables, because optimism is what would hide a
+failure at the chip. It allows up to 0.100 ns of pessimism. The outputs'
+pessimism comes from interpolation, since the 10 fF load lies between the
+tables' 3.4 and 39 fF points. The AXI4-Lite inputs are up to 0.035 ns
+pessimistic on hold at the slow corner, where their decode paths
+reconverge. We have not found the cause in the model writer. A model of the
+wrong corner misses by hundreds of picoseconds.
+
+The models leave out these arcs:
+
+- scan_in, scan_en, test_mode and scan_out, which case analysis holds
+  constant in functional mode (shift mode has no model)
+- hold, recovery and removal arcs of rst_n and axil_rst_n, which the
+  constraints leave untimed on hold; their setup arcs to the synchronizers
+  and their arcs to the handshake outputs are kept
+- the unread and constant AXI4-Lite bits, which have no path
 
 The check fails ``make handoff`` when any of these holds:
 
 - a view is missing or empty
 - the pins of the abstract differ from the ports of the final DEF
+- an input's ANTENNAGATEAREA or an output's ANTENNADIFFAREA is missing or
+  differs from the final netlist's cells
 - one of Metal1 to Metal5 is left open, or VDD or VSS has no TopMetal1 pin
 - a model does not read back, or the fast model's clk to m_cs_tvalid arc is
   not shorter than the slow model's
+- TopMetal1 is open outside the pins' spacing ring, or an obstruction comes
+  closer to a pin than 1.64 um
+- a hand-off SDC names the sign-off procedures or a non-standard command,
+  its first line does not name its mode and corner, or its port times
+  differ from the committed constraints' at that corner by more than
+  0.00001 ns
+- a model is more than 0.002 ns optimistic or 0.100 ns pessimistic against
+  flat timing at any port
+- the worst decision time is over 32 cycles, or a slow-corner insertion
+  delay is over 2.7 ns
