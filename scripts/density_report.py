@@ -146,7 +146,8 @@ def main():
                      f"{limits(window_min, window_max):>8}  {result}")
         print(lines[-1], flush=True)
 
-    lines += ["", f"density: {'FAIL ' + ', '.join(failed) if failed else 'pass'}"]
+    judged = [name for name in RULES if name not in arguments.unjudged]
+    lines += ["", f"density: {'FAIL ' + ', '.join(failed) if failed else 'pass' if judged else 'not judged'}"]
     with open(arguments.report, "w") as file:
         file.write("\n".join(lines) + "\n")
     print(lines[-1])
