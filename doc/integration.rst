@@ -456,14 +456,16 @@ the kit's filler datatypes:
 
 - TopMetal1 between the straps, by the kit's TopMetal filler macro run from
   the installed kit
-- Metal1 to Metal5, by square tiles at the kit's fill widths and spaces,
-  sparser on Metal4 and Metal5 to stay under the 60% global limit
-- Activ, by tiles at the largest fill width and the smallest space, only
-  outside every cell and clear of the cells' wells and diffusions
+- Metal1 to Metal5, by pieces of the free area inside each square of a
+  grid, 1 to 5 um wide at the kit's fill spaces, sparser on Metal4 and
+  Metal5 to stay under the 60% global limit
+- Activ, in the same way at the largest fill width and the smallest space,
+  only outside every cell and clear of the cells' wells and diffusions
 
 The kit's own Activ pattern left Activ at 32.7% over the block, under the
 35% global minimum, because Activ fill can go only outside the cells, about
-5% of the block. GatPoly needs no fill. Fill keeps 3 um inside the outline
+5% of the block. The kit's Metal macro drew too little to reach 35% on
+any metal. GatPoly needs no fill. Fill keeps 3 um inside the outline
 (1.5 um for Activ), so that no shape of the chip outside the block can break
 a fill rule.
 
@@ -524,8 +526,8 @@ The density of the filled GDS of run 20, by layer, against the kit's rules
      -
      -
 
-Before fill, on run 18's layout, Metal1 to Metal5 stood at 4 to 25% and
-TopMetal1 at 7.3%. The sign-off's drc runs the kit's density deck on the
+Before fill, on run 20's layout, Metal1 to Metal5 stood at 4.2 to 24.9%
+globally (windows down to 0.8%), TopMetal1 at 7.3% and Activ at 31.1%. The sign-off's drc runs the kit's density deck on the
 filled GDS. Its only marker is TM2.c, the global TopMetal2 minimum, which the
 block cannot meet because the requirements leave TopMetal2 to the chip. It
 stands in the sign-off's pending list. The chip meets TM2.c over the whole

@@ -218,6 +218,18 @@ checks' own counts in the records.
      - not run
      - 1,284,668
      - `inserted buffers <inserted_buffers.rst>`_
+   * - 20
+     - same, axil_clk balanced, hold repair of missed ends, density fill; ``make signoff``
+       with ``--record`` and ``--release`` from a clean checkout
+     - whole sign-off, SIGNOFF OPEN (drc: density rule TM2.c pending); own checks and
+       hand-off check pass
+     - +0.285
+     - 0.00
+     - +0.119
+     - 0
+     - 0 (sign-off: 0 of the main rules, 1 density)
+     - 1,284,668
+     - `closure and release <closure_release.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on

@@ -1,0 +1,84 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 is the hard macro of Mandala-WVE built from commit 3197456 (RTL frozen at
+2ac1d83). Run 20 built it from a clean checkout of that commit with an empty build folder:
+``make signoff SIGNOFF_FLAGS=--record``, then ``signoff run signoff/wve.toml --release`` on the
+same build, then ``make handoff``.
+
+What is delivered
+-----------------
+
+``make handoff`` writes these views of the final layout into build/handoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout, with density fill
+     - wve.gds
+   * - abstract
+     - wve.lef
+   * - netlist
+     - wve.v
+   * - parasitics
+     - wve.spef
+   * - constraints, each mode at the slow and the fast corner
+     - wve_func.sdc, wve_shift.sdc, wve_func_fast.sdc, wve_shift_fast.sdc
+   * - timing models at the slow and the fast corner
+     - wve_slow.lib, wve_fast.lib
+   * - measured figures
+     - wve_figures.txt
+
+The integration notes describe each view and what the chip must provide.
+
+The run
+-------
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record (66.8 minutes)
+    SIGNOFF OPEN wve (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+    own-check scan_shift, xcheck, floorplan, insertion, reset_reach: PASS
+
+    signoff run signoff/wve.toml --release (61.9 minutes)
+    SIGNOFF FAIL wve (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+    make handoff (1.4 minutes)
+    hand-off views: PASS
+
+Known limitations
+-----------------
+
+- The global TopMetal2 density rule of the kit (TM2.c, 25% at least) is not met inside the
+  block, which draws no TopMetal2 because the requirements leave that layer to the chip. It
+  stands in signoff/pending, so the sign-off ends SIGNOFF OPEN and the release bars are not
+  met. Every other density rule passes on the filled GDS.
+- The eight SRAMs cannot be tested from the chip. Their BIST ports are tied off inside the
+  block and scan does not reach the bit cells (integration notes, section SRAM test).
+- The block holds off a line that arrives at the pixel rate for up to about 165 cycles, so the
+  video receiver must deliver each line within 1,200 cycles or buffer 110 beats (interface
+  specification, section Line pacing).
+- The timing models describe functional mode only. Shift mode is timed at the chip from the
+  netlist, the SPEF and the shift SDC.
+- One mutant of the testbench's mutation run survives (the second update port of the tally
+  counter), and the equivalence check runs with ``golden_x: dont_care``.
+
+What was not run
+----------------
+
+- The kit's extra DRC rules are not part of the whole run or the release bars. They ran
+  apart on the released GDS (run record Closure and release 1.0).
+- Magic's full DRC rules (``[decks] magic``) were not run.
+- The workload on the final netlist ran without timing. Timing rests on the sign-off's static
+  analysis with extracted parasitics.
+- The chip's router was not run on the abstract, and no chip was built around the block.
+- The fast-corner hand-off SDC was resolved with the one delivered SPEF and was not compared
+  with the sign-off's own fast-corner timing.
+- The stricter antenna deck that the machine's notes describe for nets across a block's edge
+  was not run. The abstract carries the antenna data for the chip's own check.
