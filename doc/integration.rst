@@ -469,8 +469,11 @@ any metal. GatPoly needs no fill. Fill keeps 3 um inside the outline
 (1.5 um for Activ), so that no shape of the chip outside the block can break
 a fill rule.
 
-The density of the filled GDS of run 20, by layer, against the kit's rules
-(``make density``; windows of 800 um at a step of 400 um):
+``make density`` is the fill stage's report to the chip, not a sign-off
+check: the kit's density rules are the die's, and the chip judges them with
+its own TopMetal2. The report gives the density of each layer of the filled
+GDS against the kit's figures. Run 20's filled GDS, by layer (windows of
+800 um at a step of 400 um):
 
 .. list-table::
    :header-rows: 1
@@ -526,12 +529,19 @@ The density of the filled GDS of run 20, by layer, against the kit's rules
      -
      -
 
-Before fill, on run 20's layout, Metal1 to Metal5 stood at 4.2 to 24.9%
-globally (windows down to 0.8%), TopMetal1 at 7.3% and Activ at 31.1%. The sign-off's drc runs the kit's density deck on the
-filled GDS. Its only marker is TM2.c, the global TopMetal2 minimum, which the
-block cannot meet because the requirements leave TopMetal2 to the chip. It
-stands in the sign-off's pending list. The chip meets TM2.c over the whole
-die with its own TopMetal2, over the block as elsewhere.
+Activ, the layer with the least margin, stands at 35.36% against the 35%
+global minimum, a margin of 0.36 points; the metals are 12 to 16 points
+above their minimum and 9 to 13 under their maximum. Before fill, on run
+20's layout, Metal1 to Metal5 stood at 4.2 to 24.9% globally (windows down
+to 0.8%), TopMetal1 at 7.3% and Activ at 31.1%.
+
+The kit's density rules ran on run 20's filled GDS, inside the sign-off's
+drc of that run and again with the extra rules (run record Closure and
+release 1.0). Every rule was met but TM2.c, the global TopMetal2 minimum of
+25%, which the block cannot meet because the requirements leave TopMetal2 to
+the chip. The sign-off no longer runs these rules on the block. The chip
+meets TM2.c over the whole die with its own TopMetal2, over the block as
+elsewhere, and runs the density rules on its own GDS.
 
 The chip must add no fill inside the block's outline below TopMetal2. On
 TopMetal2 it routes and fills over the block under its own rules, since the

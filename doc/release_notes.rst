@@ -80,5 +80,7 @@ What was not run
 - The chip's router was not run on the abstract, and no chip was built around the block.
 - The fast-corner hand-off SDC was resolved with the one delivered SPEF and was not compared
   with the sign-off's own fast-corner timing.
-- The stricter antenna deck that the machine's notes describe for nets across a block's edge
-  was not run. The abstract carries the antenna data for the chip's own check.
+- A stricter antenna check was not run on the block. It is a copy of the kit's antenna deck
+  that counts only diodes as protection, for nets that cross the block's edge, and it belongs
+  to the chip's GDS, where those nets are completed. The abstract carries the antenna data for
+  the chip's own check.

@@ -19,10 +19,9 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # The kit's extra DRC rules take over two hours on this 3.0 x 2.3 mm die, so the whole run checks
 # the main rules, as a release run does, and the extra rules run apart with a copy of this file.
-# Density is checked on the filled GDS that mk/fill.mk writes.
+# density is left out: the kit's density rules are the die's, judged at the chip with its own TopMetal2.
 [decks]
 extra_rules = false
-density = true
 
 [[mode]]
 name = "func"
