@@ -56,3 +56,20 @@ endef
 %/workload_final.log: tb/wve_tb.sv $(wildcard tb/vectors/workload.*)
 	test -s $(WORKLOAD_NETLIST) || { echo "$(WORKLOAD_NETLIST): missing or empty"; exit 1; }
 	$(call workload_run,$(WORKLOAD_NETLIST))
+
+# ENABLE SHARES
+# The workload test with a monitor bound to the top, which counts the cycles in which each
+# register bank's load enable is high.
+ENABLE_MONITOR := tests/power/wve_enable_monitor.sv
+
+.PHONY: enables
+
+$(VERIF)/enables/enable_share.txt: tb/wve_tb.sv design.json $(wildcard rtl/*.sv) $(ENABLE_MONITOR) \
+  tests/power/banks.tsv tests/power/enable_share.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/power/enable_share.py monitor --check
+	timeout 1800 poppy sim --top wve_tb --seed 1 --threads 1 --build-threads $(VERIF_THREADS) -nospecify \
+	  $(SIM_MODELS) $(RTL_FILES) tb/wve_tb.sv $(ENABLE_MONITOR) +test=workload > $(@D)/workload.log 2>&1
+	$(PYTHON) tests/power/enable_share.py table $(@D)/workload.log $@
+
+enables: $(VERIF)/enables/enable_share.txt
