@@ -530,6 +530,117 @@ ungated clock and are idle with A_MEN low.
 Every flip-flop is on a scan chain: 16 chains, each within one clock domain.
 test_mode bypasses the reset synchronizers.
 
+Register bank gating
+--------------------
+
+Release 1.0 holds 6,926 of its 11,385 flip-flops through a multiplexer from
+Q back to D, and its registers and their clock take 58 mW of the 86.4 mW on
+the workload (run record Area and power budget). Most of those registers
+load rarely: the grouping banks in 3.5% of cycles, the packer's in 14%, the
+horizontal lifting's in 11% and the configuration in almost none. Every
+register bank that loads under a condition is therefore clocked through a
+gate of its own, and its multiplexer goes.
+
+- A bank of four or more flip-flops that loads under a condition gets a
+  wve_clock_gate whose enable is that condition as the RTL writes it today,
+  and whose test_enable is scan_en. Banks with the same condition share one
+  gate. A bank of one to three flip-flops keeps its multiplexer, because the
+  gate (30.8 um2) would cost more than it saves.
+- The gate sits in the module that holds the bank, below the unit gate where
+  there is one, so a bank in the grouping unit is clocked through two gates
+  in series (clk, group_clk, then the bank's clock).
+- Registers without an enable (pipeline stages, the SRAM read-data
+  registers, the reset synchronizers) stay on their unit clock.
+- Each tally counter loads every cycle today. The counters of one band get
+  one gate whose enable is the clear or an update to that band on either
+  port, so a band's counters run only in the cycles in which it is counted.
+- A tally counter counts at most the groups of its band in one precinct, so
+  its width follows the band: 8 bits for bands 0 to 2 (240 groups), 7 for
+  band 3 (120), 6 for band 4 (60), 5 for band 5 (30) and 4 for bands 6 and 7
+  (15), in each component. That removes 462 of the 2,112 counter flip-flops.
+  The allocator reads the counts with zeros above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated banks
+     - flip-flops behind them
+     - gates
+     - enable share on the workload
+   * - wve_group
+     - partial and held groups, band indexes, queue entries, merge updates, bank
+     - 1,959
+     - 143
+     - 0.4 to 24%, mean 3.5%
+   * - wve_tally
+     - counters of each band
+     - 1,650 (2,112 before the width change)
+     - 24
+     - about 2 to 24% a band
+   * - wve_pack
+     - lookahead entries, field, shifter output and skid, precinct state
+     - 961
+     - 21
+     - 0.03 to 71%, mean 14%
+   * - wve_hlift
+     - even, odd and previous high samples of each level
+     - 594
+     - 48
+     - 1.5 to 24%, mean 11%
+   * - wve_alloc
+     - histogram, classes, increases, decision, read band
+     - 573
+     - 15
+     - under 1% (the allocator's clock runs 0.8% of cycles)
+   * - wve_regs
+     - configuration copy, AXI4-Lite registers, priorities
+     - 367
+     - 30
+     - almost 0
+   * - wve_color, wve_vlift
+     - line state, SRAM addresses
+     - 74
+     - 7
+     - 0.05 to 51%
+
+Shares are the cycles with the enable high over the cycles after reset, on
+the workload test with tests/power/ (run record Area and power budget).
+
+The gate's latch takes the enable while its clock pin is low and must have
+it before the rising edge there. That pin leads the bank's flip-flops by the
+tree below the gate, about 0.3 ns at the slow corner for 8 to 64 loads, so
+an enable has the period less that lead, against the full period for a
+multiplexer select. Enables are decodes of registered state and of the
+valid and ready signals between units. An enable whose path misses at
+placement keeps its multiplexer, and the bank is listed here.
+
+Hold at the latch is met by the tree itself: every register that drives an
+enable is clocked at the leaves, after the gate's own clock pin, and the
+earliest of them adds a clock-to-output delay. No enable comes from an SRAM,
+whose clock leads the registers.
+
+In shift mode scan_en opens every gate, so each chain shifts as before. In
+a capture cycle the gates follow their functional enables. The chains stay
+one to a clock domain, and stitching by location now crosses gated branches,
+which the flow's shift-mode hold repair covers.
+
+The tree gets about 290 more gated branches of 4 to 201 loads. Banks behind
+a unit gate are one gate deeper than the registers beside them, so the tree
+must balance two gate delays (about 0.25 ns each at the slow corner) against
+buffers on the free branches. The insertion delay is expected to grow from
+2.03 ns to about 2.35 ns, within the 2.7 ns limit.
+
+Synthesis changes only in what it receives. Registers stay one for one with
+the RTL, the instantiated gates are kept, and a gated bank needs no hold
+multiplexer, so the removed cells come from the RTL. Synthesis's own clock
+gating stays off: with registers kept one for one it gated 412 of the 4,752
+enabled flip-flops in a trial, each beside a multiplexer that stayed.
+
+The expected result is about 55,000 cells (the multiplexers of 4,528
+flip-flops, the tally's 462 flip-flops and their adders, against 290 gates),
+a lower cell area, and about 20 mW less on the workload.
+
 Floorplan
 =========
 
