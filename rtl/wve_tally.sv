@@ -34,10 +34,17 @@ module wve_tally
     high_row_band = (band % BANDS_PER_COMPONENT) < 2;
   endfunction
 
+  // A counter holds at most the groups of its band in one precinct.
+  function automatic int counter_bits(input int band);
+    counter_bits = $clog2(band_groups(band % BANDS_PER_COMPONENT) + 1);
+  endfunction
+
   // COUNTERS
   logic [BANDS-1:0][COUNTS-1:0][7:0] counters;
 
   for (genvar band = 0; band < BANDS; band++) begin : g_band
+    localparam int WIDTH = counter_bits(band);
+
     logic [1:0]                  port_valid;
     logic [1:0][4:0]             port_band;
     logic [1:0][COUNT_BITS-1:0]  port_count;
@@ -60,10 +67,17 @@ module wve_tally
       // less than a hold multiplexer in flip-flops without an enable.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          counters[band][count] <= '0;
+          counters[band][count][WIDTH-1:0] <= '0;
         end else begin
-          counters[band][count] <= (tally_clear ? 8'd0 : counters[band][count]) + 8'(hits);
+          counters[band][count][WIDTH-1:0] <= (tally_clear ? WIDTH'(0) : counters[band][count][WIDTH-1:0])
+                                              + WIDTH'(hits);
         end
+      end
+
+      // The bits above the width are tied off outside the register, as
+      // synthesis keeps every register bit.
+      if (WIDTH < 8) begin : g_upper
+        assign counters[band][count][7:WIDTH] = '0;
       end
     end
   end
@@ -106,6 +120,15 @@ module wve_tally
     else $error("low-row update with band %p, count %p", tu_low_band, tu_low_count);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &high_legal)
     else $error("high-row update with band %p, count %p", tu_high_band, tu_high_count);
+
+  for (genvar band = 0; band < BANDS; band++) begin : g_wrap
+    for (genvar count = 0; count < COUNTS; count++) begin : g_count
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                       (tally_clear ? 0 : int'(counters[band][count])) + int'(g_band[band].g_count[count].hits)
+                       < 2 ** counter_bits(band))
+        else $error("counter of band %0d, count %0d would wrap", band, count);
+    end
+  end
 `endif
 
 endmodule
