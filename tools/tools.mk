@@ -1,8 +1,9 @@
 # SYNTHESIS
-# synthesize OUTDIR: netlist, reference and inner stages for the equivalence check
+# synthesize OUTDIR[,FILES]: netlist, reference and inner stages for the equivalence check, of the
+# project's RTL or of the files given
 define synthesize
 mkdir -p $(1)
-SYNTH_DIR=$(1) RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+SYNTH_DIR=$(1) RTL_FILES="$(or $(2),$(RTL_FILES))" gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
@@ -21,4 +22,9 @@ endef
 # equivalence NETLIST: the layout's netlist against the RTL, in the real folder under the cache
 define equivalence
 tools/equivalence.sh $(1)
+endef
+
+# equivalence_baseline BASELINE,NETLIST: a netlist of the current RTL against an earlier release's
+define equivalence_baseline
+tools/equivalence_baseline.sh $(1) $(2)
 endef
