@@ -58,3 +58,17 @@ reason = "every response is OKAY and no register is wider than 11 bits, so these
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "the interface specification ignores address bits 1:0 and the data and strobe bits above the widest register"
+
+# Targets of the area and power work that follows release 1.0.1 (61,752 cells, 1,284,668 um2 and
+# 86.4 mW there). The locked limits stay as they are.
+[[goal]]
+figure = "synth_cells"
+max = 55000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1220000
+
+[[goal]]
+figure = "power_mw"
+max = 74
