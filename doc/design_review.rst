@@ -198,3 +198,149 @@ stood with the test named in the last column.
      - make reset-check on the netlist, which failed on the old RTL (rst_n
        reached 11,758 other endpoints) and passes; bench run
        reset_timing.
+
+Register bank gating review
+===========================
+
+The plan for register bank gating (block specification, section Register
+bank gating) was read against the requirements by a reviewer with no part
+in it, before any RTL changed. G1 to G16 are the findings. Each row names
+what was changed in the plan or design, and the test, check or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - G1
+     - Placement times ideal clocks, so an enable that meets timing there
+       can miss once the gate's clock pin leads its bank by the tree below
+       it (0.3 to 0.5 ns at the slow corner). The tally's band gates drive
+       up to 88 loads.
+     - serious
+     - Enables are judged after the clock tree, by the slack at every gate
+       enable pin at the slow corner. Gates are not capped at 64 loads; the
+       largest bank is 88.
+     - Run 22, slack at the gate enable pins after the tree (runs record
+       Register bank gating).
+   * - G2
+     - Narrower tally counters have no headroom: one extra count in a band
+       of 15 groups wraps its 4-bit counter, and the allocator's choice
+       changes only near a threshold, so the testbench could miss it.
+     - serious
+     - The clearing-cycle rule stays (an update in that cycle counts for
+       the next precinct), and the counters are sized to the band's groups.
+     - Wrap assertion in wve_tally, seen to fail on an extra update; unit
+       bench cases with updates in the clearing cycle on either and both
+       ports, full bands at one count, and a per-band sum check at every
+       precinct end (366 precincts).
+   * - G3
+     - Nothing proves that the gated RTL behaves like the multiplexer RTL:
+       a bank that shares a gate but has an inner condition would load when
+       it should not.
+     - serious
+     - The synthesized netlist of the gated RTL is proved equal, register
+       by register with the gates read as enables, to that of the RTL
+       before gating (make equivalence-baseline).
+     - make equivalence-baseline: EQUIVALENT in mode strict, every register
+       paired.
+   * - G4
+     - An enable that loads one cycle early or late in a bank whose data
+       rarely changes (the configuration copy, precinct state) is invisible
+       at the outputs.
+     - moderate
+     - The configuration copy keeps its multiplexer (G6). For the other
+       banks the equivalence proof of G3 rules out any change of load
+       cycle.
+     - make equivalence-baseline; unit benches compare copies of the
+       gated registers, loaded under the old condition, every cycle.
+   * - G5
+     - An unknown enable gives an unknown clock edge, which a four-state
+       simulator takes as a rising one, so the bank loads and hides the
+       unknown value.
+     - moderate
+     - wve_clock_gate fails a simulation when an enable that was once known
+       turns unknown at a rising clock edge.
+     - The check in wve_clock_gate, silent in all 12 testbench runs and the
+       unit benches.
+   * - G6
+     - A bank behind a closed gate takes its reset only from the reset's
+       falling edge. A two-state simulator that starts with the
+       synchronized reset already low sees no such edge, so banks keep
+       their power-up zeros; the register file's reset values are not zero.
+     - moderate
+     - The register file keeps its multiplexers. Every gated bank resets to
+       zero, which a two-state simulator's start values give.
+     - Sign-off bench in the two-state simulator; the same runs failed 11
+       of 12 with the register file gated.
+   * - G7
+     - Hold at the latch is not met by the tree alone at the fast corner,
+       where gates and buffers scale differently.
+     - moderate
+     - The claim is dropped. The enable pin is an ordinary hold endpoint
+       under the flow's hold repair.
+     - Sign-off hold at both corners in both modes.
+   * - G8
+     - The AXI4-Lite clock's tree gets deeper with gates in wve_regs, and
+       crossing enables need the two trees to match.
+     - moderate
+     - No gate is added on axil_clk (G6), and its root stays balanced to
+       clk's mean arrival.
+     - Own check of insertion delay for both clocks at three corners.
+   * - G9
+     - The insertion delay estimate of 2.35 ns leaves little of the 2.7 ns
+       limit, and every unit-gated unit has two gates in series.
+     - moderate
+     - Measured after the tree; no change unless it exceeds the limit.
+     - Own check of insertion delay, clock stage report and sign-off.
+   * - G10
+     - The tally's 24 band trees land in the congested middle opening.
+     - moderate
+     - Judged by global route overflow and the congestion map.
+     - Run 22, global route.
+   * - G11
+     - Registers that drive output ports or SRAM pins would move their
+       clock arrival, against port budgets and the SRAM hold budget.
+     - moderate
+     - They keep their multiplexers (codestream output and skid, AXI4-Lite
+       read data, SRAM addresses and selects).
+     - Sign-off port skew and budgets; the RTL lists them by name.
+   * - G12
+     - scan_en is timed in no mode, and a capture mode with scan_en low and
+       test_mode high is not constrained.
+     - minor
+     - None in this change: the four unit gates already depended on scan_en
+       in the same way. It stays open (release notes).
+     - Not covered.
+   * - G13
+     - Chains stitched by location cross gated branches and add shift-mode
+       hold buffers.
+     - minor
+     - Accepted; the flow repairs shift-mode hold.
+     - Sign-off hold in shift mode; hold cells in the run record.
+   * - G14
+     - The power estimate counted shares over all cycles, not over the
+       cycles in which each unit's clock runs, and left out the gates' own
+       power.
+     - minor
+     - The specification now counts shares over the unit clock's cycles and
+       charges each gate.
+     - Sign-off power on the workload (run 22).
+   * - G15
+     - Figures disagreed: 384 counters against 264 that exist, 4,752
+       enabled flip-flops against 4,814.
+     - minor
+     - The specification gives the counters that synthesis keeps; the
+       enabled count is by the RTL bank list, the other by the netlist.
+     - Run record Area and power budget.
+   * - G16
+     - The plan did not say how the change enters the project.
+     - minor
+     - It is an RTL change with a new layout in release 1.0's outline, not
+       an ECO; the specification says so.
+     - Not applicable.

@@ -302,7 +302,7 @@ Units
    * - wve_pbuf
      - precinct buffer: four SRAMs as a ring of banks
    * - wve_tally
-     - 384 counters of 8 bits, two update ports, one read port a lane
+     - 384 counters of 4 to 8 bits, two update ports, one read port a lane
    * - wve_alloc
      - Q and R for each precinct (ALLOC_LANES lanes)
    * - wve_pack
@@ -357,9 +357,11 @@ the line release above ensures, and Cr while precinct k+1 is written.
 Tally
 -----
 
-The tally holds 24 x 16 counters of 8 bits, counter (b, M) counting the groups
-of band b with count M. Counts 12 to 15 cannot occur with 11-bit magnitudes,
-so synthesis removes their counters. One update port takes the bands of the
+The tally holds 24 x 16 counters, counter (b, M) counting the groups of band
+b with count M. A counter is as wide as its band's groups in one precinct
+need (8 bits down to 4, section Register bank gating), and reads as 8 bits.
+Counts 0 and 12 to 15 cannot occur or are not read, so synthesis removes
+their counters. One update port takes the bands of the
 vertical high row (0, 1, 8, 9, 16, 17), the other the rest. Each takes up to
 two groups a cycle. The allocator clears the tally after its second pass.
 
@@ -551,6 +553,20 @@ gate of its own, and its multiplexer goes.
   in series (clk, group_clk, then the bank's clock).
 - Registers without an enable (pipeline stages, the SRAM read-data
   registers, the reset synchronizers) stay on their unit clock.
+- Registers that drive an output port or an SRAM pin keep their
+  multiplexer: the codestream output and skid registers, the AXI4-Lite read
+  data, the vertical lifting's SRAM addresses and the packer's read address.
+  Their clock arrival sets the port budgets and the SRAM hold budget, which a
+  gate would move. The grouping unit's write address and bank select reach
+  the SRAM pins in the same way and keep theirs too.
+- The register file keeps its multiplexers. Its banks reset to values other
+  than zero (the default height, budget and priorities), and behind a closed
+  gate a two-state simulator that starts in reset gives them no reset edge,
+  so they would keep their power-up zeros. Opening each gate during reset
+  cures that, but puts the reset release and a clock pulse at one edge, which
+  the equivalence check below cannot pair with the multiplexer design. The
+  register file holds 451 flip-flops for 1.6 mW, almost all of it in the
+  clock, and stays as it is.
 - Each tally counter loads every cycle today. The counters of one band get
   one gate whose enable is the clear or an update to that band on either
   port, so a band's counters run only in the cycles in which it is counted.
@@ -558,7 +574,10 @@ gate of its own, and its multiplexer goes.
   its width follows the band: 8 bits for bands 0 to 2 (240 groups), 7 for
   band 3 (120), 6 for band 4 (60), 5 for band 5 (30) and 4 for bands 6 and 7
   (15), in each component. That removes 462 of the 2,112 counter flip-flops.
-  The allocator reads the counts with zeros above.
+  The allocator reads the counts with zeros above. An update in the clearing
+  cycle still counts for the next precinct, so a counter never holds more
+  than its band's groups. An assertion in wve_tally fails if a counter would
+  wrap.
 
 .. list-table::
    :header-rows: 1
@@ -569,63 +588,68 @@ gate of its own, and its multiplexer goes.
      - gates
      - enable share on the workload
    * - wve_group
-     - partial and held groups, band indexes, queue entries, merge updates, bank
-     - 1,959
-     - 143
-     - 0.4 to 24%, mean 3.5%
+     - partial and held groups, band indexes, queue entries, merge updates
+     - 1,914
+     - 139
+     - 0.4 to 18%, mean 3.5%
    * - wve_tally
      - counters of each band
      - 1,650 (2,112 before the width change)
      - 24
      - about 2 to 24% a band
    * - wve_pack
-     - lookahead entries, field, shifter output and skid, precinct state
-     - 961
-     - 21
-     - 0.03 to 71%, mean 14%
+     - lookahead entries and pointers, field, precinct state, read position
+     - 816
+     - 19
+     - 0.03 to 71%
    * - wve_hlift
      - even, odd and previous high samples of each level
      - 594
      - 48
      - 1.5 to 24%, mean 11%
    * - wve_alloc
-     - histogram, classes, increases, decision, read band
+     - histogram, classes, increases, decision, read band, search result
      - 573
      - 15
      - under 1% (the allocator's clock runs 0.8% of cycles)
-   * - wve_regs
-     - configuration copy, AXI4-Lite registers, priorities
-     - 367
-     - 30
-     - almost 0
-   * - wve_color, wve_vlift
-     - line state, SRAM addresses
-     - 74
-     - 7
-     - 0.05 to 51%
+   * - wve_color
+     - beat and line counters, line release state
+     - 34
+     - 3
+     - 0.05 to 93%
 
 Shares are the cycles with the enable high over the cycles after reset, on
 the workload test with tests/power/ (run record Area and power budget).
 
 The gate's latch takes the enable while its clock pin is low and must have
 it before the rising edge there. That pin leads the bank's flip-flops by the
-tree below the gate, about 0.3 ns at the slow corner for 8 to 64 loads, so
-an enable has the period less that lead, against the full period for a
-multiplexer select. Enables are decodes of registered state and of the
-valid and ready signals between units. An enable whose path misses at
-placement keeps its multiplexer, and the bank is listed here.
+tree below the gate, about 0.3 ns at the slow corner for 8 to 64 loads and
+0.5 ns for the tally's bands of up to 88, so an enable has the period less
+that lead, against the full period for a multiplexer select. Enables are
+decodes of registered state and of the valid and ready signals between
+units. Placement times ideal clocks and cannot see the lead, so enables are
+judged after the clock tree, by the slack at every gate's enable pin at the
+slow corner. An enable that misses there, after repair, keeps its
+multiplexer, and the bank is listed here.
 
-Hold at the latch is met by the tree itself: every register that drives an
-enable is clocked at the leaves, after the gate's own clock pin, and the
-earliest of them adds a clock-to-output delay. No enable comes from an SRAM,
-whose clock leads the registers.
+The enable's hold at the latch is an ordinary timed check. It is usually
+met, because the registers that drive an enable are clocked at the leaves,
+after the gate's own clock pin, but the flow's hold repair covers it at the
+fast corner like any other endpoint. No enable comes from an SRAM, whose
+clock leads the registers.
+
+Every register keeps its asynchronous reset from the domain's synchronizer,
+so a closed gate never holds a bank out of reset. wve_clock_gate asserts in
+simulation that an enable, once known, never turns unknown at a rising
+clock edge, because an unknown enable gives an unknown clock edge that a
+four-state simulator takes as a rising one and so hides the unknown value.
 
 In shift mode scan_en opens every gate, so each chain shifts as before. In
 a capture cycle the gates follow their functional enables. The chains stay
 one to a clock domain, and stitching by location now crosses gated branches,
 which the flow's shift-mode hold repair covers.
 
-The tree gets about 290 more gated branches of 4 to 201 loads. Banks behind
+The tree gets 248 more gated branches of 4 to 88 loads. Banks behind
 a unit gate are one gate deeper than the registers beside them, so the tree
 must balance two gate delays (about 0.25 ns each at the slow corner) against
 buffers on the free branches. The insertion delay is expected to grow from
@@ -637,9 +661,21 @@ multiplexer, so the removed cells come from the RTL. Synthesis's own clock
 gating stays off: with registers kept one for one it gated 412 of the 4,752
 enabled flip-flops in a trial, each beside a multiplexer that stayed.
 
-The expected result is about 55,000 cells (the multiplexers of 4,528
+The plan expected about 55,000 cells (the multiplexers of 4,528
 flip-flops, the tally's 462 flip-flops and their adders, against 290 gates),
-a lower cell area, and about 20 mW less on the workload.
+a lower cell area, and 15 to 20 mW less on the workload. With the exceptions
+above, 248 gates clock 5,581 flip-flops. The power figure
+counts each bank's loads over the cycles in which its unit clock runs, at
+3.6 to 4.4 uW for each flip-flop whose clock runs, less about 1.7 uW for
+each gate, whose clock pin runs in every cycle of its unit clock. The
+allocator's banks save area and cells only, since its clock runs in 0.8% of
+cycles.
+
+This is an RTL change with a new layout in the outline of release 1.0, not
+an ECO of that layout. The locked testbench, the model and this
+specification stay the contract, and the release 1.0 RTL is compared with
+the gated RTL by the testbenches and, where the equivalence checker can
+pair the gated registers, by a proof.
 
 Floorplan
 =========

@@ -192,6 +192,7 @@ module wve
   wve_color u_color (
     .clk               (clk),
     .rst_n             (clk_sync_rst_n),
+    .scan_en           (scan_en),
     .s_pix_tdata       (s_pix_tdata),
     .s_pix_tvalid      (s_pix_tvalid),
     .s_pix_tready      (pix_ready),
@@ -234,6 +235,7 @@ module wve
   wve_hlift u_hlift (
     .clk      (lift_clk),
     .rst_n    (clk_sync_rst_n),
+    .scan_en  (scan_en),
     .vl_valid (vl_valid),
     .vl_first (vl_first),
     .vl_last  (vl_last),
@@ -246,6 +248,7 @@ module wve
   wve_group u_group (
     .clk           (group_clk),
     .rst_n         (clk_sync_rst_n),
+    .scan_en       (scan_en),
     .cfg_load      (cfg_load),
     .hl_valid      (hl_valid),
     .hl_coef       (hl_coef),
@@ -281,6 +284,7 @@ module wve
   ) u_tally (
     .clk           (group_clk),
     .rst_n         (clk_sync_rst_n),
+    .scan_en       (scan_en),
     .tu_low_valid  (tu_low_valid),
     .tu_low_band   (tu_low_band),
     .tu_low_count  (tu_low_count),
@@ -297,6 +301,7 @@ module wve
   ) u_alloc (
     .clk             (alloc_clk),
     .rst_n           (clk_sync_rst_n),
+    .scan_en         (scan_en),
     .tally_done      (tally_done),
     .cfg_budget      (cfg_budget),
     .cfg_gain        (cfg_gain),
@@ -315,6 +320,7 @@ module wve
   wve_pack u_pack (
     .clk            (pack_clk),
     .rst_n          (clk_sync_rst_n),
+    .scan_en        (scan_en),
     .cfg_load       (cfg_load),
     .cfg_budget     (cfg_budget),
     .cfg_gain       (cfg_gain),

@@ -8,6 +8,7 @@ module wve_alloc
   // The checks sample the reset as well.
   /* verilator lint_off SYNCASYNCNET */
   input  logic                                    rst_n,
+  input  logic                                    scan_en,  // opens the bank clock gates
   /* verilator lint_on SYNCASYNCNET */
   input  logic                                    tally_done,
 
@@ -84,18 +85,31 @@ module wve_alloc
       alloc_busy <= 1'b0;
       read_one <= 1'b0;
       read_two <= 1'b0;
-      read_slot <= '0;
-      read_band <= '0;
     end else begin
       cycle <= cycle_next;
       alloc_busy <= cycle_next != '0;
       read_one <= next_one;
       read_two <= next_two;
-      if (next_one || next_two) begin
-        read_slot <= next_slot;
-        for (int lane = 0; lane < LANES; lane++) begin
-          read_band[lane] <= 5'(lane) + 5'(LANES) * 5'(next_slot);
-        end
+    end
+  end
+
+  logic read_band_clk;
+
+  wve_clock_gate u_read_band_gate (
+    .clk        (clk),
+    .enable     (next_one || next_two),
+    .test_enable(scan_en),
+    .gated_clk  (read_band_clk)
+  );
+
+  always_ff @(posedge read_band_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+      read_band <= '0;
+    end else begin
+      read_slot <= next_slot;
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_band[lane] <= 5'(lane) + 5'(LANES) * 5'(next_slot);
       end
     end
   end
@@ -160,6 +174,7 @@ module wve_alloc
   ) u_size (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .start               (tally_done),
     .accumulate          (stage_one[1]),
     .lane_shifted        (lane_shifted),
@@ -182,6 +197,7 @@ module wve_alloc
   ) u_refine (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .store            (stage_two[3]),
     .store_slot       (stage_slot[3]),
     .lane_increase    (lane_increase),
@@ -198,18 +214,31 @@ module wve_alloc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
-      decision_q <= '0;
-      decision_r <= '0;
-      decision_cycles <= '0;
       tally_clear <= 1'b0;
     end else begin
       decision_valid <= refinement_ready;
       tally_clear <= decision_valid;
-      if (refinement_ready) begin
-        decision_q <= quantization;
-        decision_r <= refinement;
-        decision_cycles <= cycle + 6'd1;
-      end
+    end
+  end
+
+  logic decision_clk;
+
+  wve_clock_gate u_decision_gate (
+    .clk        (clk),
+    .enable     (refinement_ready),
+    .test_enable(scan_en),
+    .gated_clk  (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_q <= '0;
+      decision_r <= '0;
+      decision_cycles <= '0;
+    end else begin
+      decision_q <= quantization;
+      decision_r <= refinement;
+      decision_cycles <= cycle + 6'd1;
     end
   end
 

@@ -6,6 +6,7 @@ module wve_alloc_refine
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,         // opens the bank clock gates
   input  logic                                  store,           // lanes hold a pass two increase
   input  logic [$clog2(BANDS / LANES)-1:0]      store_slot,
   input  logic [LANES-1:0][11:0]                lane_increase,
@@ -23,15 +24,24 @@ module wve_alloc_refine
   localparam int SLOTS = BANDS / LANES;
 
   // INCREASES BY BAND
+  // The slots write their bands on separate gated clocks, which Verilator
+  // reports as multiple drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [BANDS-1:0][11:0] increase;
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (store && store_slot == $bits(store_slot)'(slot)) begin
-          increase[lane + slot * LANES] <= lane_increase[lane];
-        end
-      end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic increase_clk;
+
+    wve_clock_gate u_increase_gate (
+      .clk        (clk),
+      .enable     (store && store_slot == $bits(store_slot)'(slot)),
+      .test_enable(scan_en),
+      .gated_clk  (increase_clk)
+    );
+
+    always_ff @(posedge increase_clk) begin
+      increase[slot * LANES +: LANES] <= lane_increase;
     end
   end
 
@@ -68,13 +78,31 @@ module wve_alloc_refine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       probe <= '0;
-      found <= '0;
     end else if (begin_search) begin
       probe <= REFINE_BITS'(1 << (REFINE_BITS - 1));
-      found <= '0;
     end else begin
       probe <= probe >> 1;
-      found <= refinement;
+    end
+  end
+
+  // found loads only when the candidate fits, so this enable comes after the
+  // whole sum and compare.
+  logic found_clk;
+
+  wve_clock_gate u_found_gate (
+    .clk        (clk),
+    .enable     (begin_search || fits),
+    .test_enable(scan_en),
+    .gated_clk  (found_clk)
+  );
+
+  always_ff @(posedge found_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found <= '0;
+    end else if (begin_search) begin
+      found <= '0;
+    end else begin
+      found <= candidate;
     end
   end
 

@@ -6,6 +6,7 @@ module wve_alloc_size
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,         // opens the bank clock gates
   input  logic                                  start,           // empties the accumulators
   input  logic                                  accumulate,      // lanes hold a pass one band
   input  logic [LANES-1:0][COUNTS-1:0][7:0]     lane_shifted,
@@ -42,10 +43,19 @@ module wve_alloc_size
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic histogram_clk;
+
+  wve_clock_gate u_histogram_gate (
+    .clk        (clk),
+    .enable     (start || accumulate),
+    .test_enable(scan_en),
+    .gated_clk  (histogram_clk)
+  );
+
+  always_ff @(posedge histogram_clk) begin
     if (start) begin
       histogram <= '0;
-    end else if (accumulate) begin
+    end else begin
       histogram <= histogram_next;
     end
   end
@@ -64,10 +74,19 @@ module wve_alloc_size
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic class_nonzero_clk;
+
+  wve_clock_gate u_class_nonzero_gate (
+    .clk        (clk),
+    .enable     (start || classify),
+    .test_enable(scan_en),
+    .gated_clk  (class_nonzero_clk)
+  );
+
+  always_ff @(posedge class_nonzero_clk) begin
     if (start) begin
       class_nonzero <= '0;
-    end else if (classify) begin
+    end else begin
       class_nonzero <= class_nonzero_next;
     end
   end
@@ -209,17 +228,42 @@ module wve_alloc_size
     if (!rst_n) begin
       stage <= '0;
       remaining_stage <= '0;
-      quantization <= '0;
-      remaining <= '0;
     end else begin
       stage <= {stage[3:1], evaluate};
       remaining_stage <= {remaining_stage[1], chosen};
-      if (stage[4]) begin
-        quantization <= quantization_next;
-      end
-      if (remaining_stage[2]) begin
-        remaining <= remaining_next[19] ? 15'd0 : remaining_next[14:0];
-      end
+    end
+  end
+
+  logic quantization_clk;
+  logic remaining_clk;
+
+  wve_clock_gate u_quantization_gate (
+    .clk        (clk),
+    .enable     (stage[4]),
+    .test_enable(scan_en),
+    .gated_clk  (quantization_clk)
+  );
+
+  wve_clock_gate u_remaining_gate (
+    .clk        (clk),
+    .enable     (remaining_stage[2]),
+    .test_enable(scan_en),
+    .gated_clk  (remaining_clk)
+  );
+
+  always_ff @(posedge quantization_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quantization <= '0;
+    end else begin
+      quantization <= quantization_next;
+    end
+  end
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else begin
+      remaining <= remaining_next[19] ? 15'd0 : remaining_next[14:0];
     end
   end
 

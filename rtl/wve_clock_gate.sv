@@ -13,4 +13,19 @@ module wve_clock_gate (
     .GCLK(gated_clk)
   );
 
+  // CHECKS
+  // An unknown enable gives an unknown clock edge, which a four-state simulator takes as a
+  // rising one, so the bank would load and hide the unknown value.
+`ifndef SYNTHESIS
+  logic enable_known = 1'b0;
+
+  always @(posedge clk) begin
+    if (!$isunknown(enable)) begin
+      enable_known <= 1'b1;
+    end else if (enable_known && test_enable !== 1'b1) begin
+      $error("clock gate %m: enable unknown at a rising edge after it was known");
+    end
+  end
+`endif
+
 endmodule

@@ -4,6 +4,7 @@ module wve_color
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,  // opens the bank clock gates
 
   // PIXEL INPUT
   input  logic [47:0]          s_pix_tdata,
@@ -154,42 +155,75 @@ module wve_color
   // the next start of frame is counted. While draining, the beat count
   // times the lifting pipeline out, since an early start of frame can end a
   // frame a few cycles after its last beat and the lifting clock then stops.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic beat_clk;
+  logic line_clk;
+
+  wve_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (start || (early ? !cut_fill
+                                 : (state == DRAIN ? (!drained || frame_done)
+                                                   : ((state == TAKE && take) || state == FLUSH)))),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  wve_clock_gate u_line_gate (
+    .clk        (clk),
+    .enable     (!start && (early ? !cut_fill
+                                  : (state != DRAIN && ((state == TAKE && take) || state == FLUSH)
+                                     && beat == LAST_BEAT))),
+    .test_enable(scan_en),
+    .gated_clk  (line_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
-      line <= '0;
     end else if (start) begin
       beat <= 10'd1;
     end else if (early) begin
-      if (!cut_fill) begin
-        beat <= '0;
-        line <= '0;
-      end
+      beat <= '0;
     end else if (state == DRAIN) begin
       if (!drained) begin
         beat <= beat + 10'd1;
-      end else if (frame_done) begin
-        beat <= '0;
-      end
-    end else if ((state == TAKE && take) || state == FLUSH) begin
-      if (beat == LAST_BEAT) begin
-        beat <= '0;
-        line <= state == FLUSH ? 11'd0 : line + 11'd1;
       end else begin
-        beat <= beat + 10'd1;
+        beat <= '0;
       end
+    end else if (beat == LAST_BEAT) begin
+      beat <= '0;
+    end else begin
+      beat <= beat + 10'd1;
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line <= '0;
+    end else if (early) begin
+      line <= '0;
+    end else begin
+      line <= state == FLUSH ? 11'd0 : line + 11'd1;
     end
   end
 
   // PACKER PROGRESS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic progress_clk;
+
+  wve_clock_gate u_progress_gate (
+    .clk        (clk),
+    .enable     (start || frame_busy),
+    .test_enable(scan_en),
+    .gated_clk  (progress_clk)
+  );
+
+  always_ff @(posedge progress_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_debt <= '0;
       precincts_sent <= '0;
     end else if (start) begin
       release_debt <= -3'sd1;
       precincts_sent <= '0;
-    end else if (frame_busy) begin
+    end else begin
       release_debt <= line_end ? debt_raised : debt_paid;
       precincts_sent <= precincts_next;
     end

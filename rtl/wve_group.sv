@@ -4,6 +4,7 @@ module wve_group
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,  // opens the bank clock gates
   input  logic cfg_load,                        // start of frame
 
   // BANDS
@@ -60,6 +61,7 @@ module wve_group
     wve_group_component u_component (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .clear     (clear),
       .coef_valid(hl_valid[c]),
       .coef      (hl_coef[c]),
@@ -71,6 +73,8 @@ module wve_group
 
     // BANK
     // Precinct k writes component c to bank (3k + c) mod 4, so each precinct steps back by one.
+    // The bank keeps its hold multiplexer, because it drives the SRAM enables through the
+    // precinct buffer without another register and a clock gate would move it against their hold.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         wr_bank[c] <= 2'(c);
@@ -93,6 +97,7 @@ module wve_group
     ) u_high_queue (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .clear    (clear),
       .push     (wr_valid[c] && write_high),
       .push_data({write_band[c][0], wr_data[c][3:0]}),
@@ -109,6 +114,7 @@ module wve_group
     ) u_low_queue (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .clear    (clear),
       .push     (wr_valid[c] && !write_high),
       .push_data({write_band[c], wr_data[c][3:0]}),
@@ -123,6 +129,7 @@ module wve_group
   wve_group_merge u_high_merge (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (clear),
     .waiting      (high_waiting),
     .waiting_band (high_band),
@@ -136,6 +143,7 @@ module wve_group
   wve_group_merge u_low_merge (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (clear),
     .waiting      (low_waiting),
     .waiting_band (low_band),

@@ -4,6 +4,7 @@ module wve_group_component
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,                  // opens the bank clock gates
   input  logic clear,                    // start of frame
 
   input  logic [7:0]                 coef_valid,
@@ -68,10 +69,19 @@ module wve_group_component
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (band_valid[b] && !complete[b]) begin
-        partial[b][position[b]] <= band_coef[b];
+  for (genvar b = 0; b < 8; b++) begin : g_band
+    for (genvar p = 0; p < 3; p++) begin : g_partial
+      logic partial_clk;
+
+      wve_clock_gate u_partial_gate (
+        .clk        (clk),
+        .enable     (band_valid[b] && !complete[b] && position[b] == 2'(p)),
+        .test_enable(scan_en),
+        .gated_clk  (partial_clk)
+      );
+
+      always_ff @(posedge partial_clk) begin
+        partial[b][p] <= band_coef[b];
       end
     end
   end
@@ -103,11 +113,18 @@ module wve_group_component
   end
 `endif
 
-  always_ff @(posedge clk) begin
-    for (int b = 3; b < 8; b++) begin
-      if (complete[b]) begin
-        held[b] <= {band_coef[b], partial[b][2], partial[b][1], partial[b][0]};
-      end
+  for (genvar b = 3; b < 8; b++) begin : g_held
+    logic held_clk;
+
+    wve_clock_gate u_held_gate (
+      .clk        (clk),
+      .enable     (complete[b]),
+      .test_enable(scan_en),
+      .gated_clk  (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held[b] <= {band_coef[b], partial[b][2], partial[b][1], partial[b][0]};
     end
   end
 
@@ -144,13 +161,21 @@ module wve_group_component
     localparam int INDEX_BITS = $clog2(GROUPS);
 
     logic [INDEX_BITS-1:0] index;
+    logic                  index_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    wve_clock_gate u_index_gate (
+      .clk        (clk),
+      .enable     (clear || grant[b]),
+      .test_enable(scan_en),
+      .gated_clk  (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
       if (!rst_n) begin
         index <= '0;
       end else if (clear) begin
         index <= '0;
-      end else if (grant[b]) begin
+      end else begin
         index <= (index == INDEX_BITS'(GROUPS - 1)) ? '0 : index + 1'b1;
       end
     end
@@ -218,6 +243,8 @@ module wve_group_component
   end
 
   // WRITE STAGE
+  // wr_addr keeps its hold multiplexer, because it drives the SRAM address pins through the
+  // precinct buffer without another register and a clock gate would move it against their hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;

@@ -2,6 +2,7 @@
 module wve_group_merge (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,  // opens the bank clock gates
   input  logic clear,
 
   input  logic [2:0]      waiting,          // queue of the component is not empty
@@ -70,18 +71,45 @@ module wve_group_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= '0;
-      update_band <= '0;
-      update_count <= '0;
     end else begin
       update_valid <= {lane_1_valid, |pop} & {2{!clear}};
-      if (|pop) begin
-        update_band[0] <= lane_0_band;
-        update_count[0] <= lane_0_count;
-      end
-      if (lane_1_valid) begin
-        update_band[1] <= lane_1_band;
-        update_count[1] <= lane_1_count;
-      end
+    end
+  end
+
+  logic update_0_clk;
+  logic update_1_clk;
+
+  wve_clock_gate u_update_0_gate (
+    .clk        (clk),
+    .enable     (|pop),
+    .test_enable(scan_en),
+    .gated_clk  (update_0_clk)
+  );
+
+  wve_clock_gate u_update_1_gate (
+    .clk        (clk),
+    .enable     (lane_1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (update_1_clk)
+  );
+
+  always_ff @(posedge update_0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_band[0] <= '0;
+      update_count[0] <= '0;
+    end else begin
+      update_band[0] <= lane_0_band;
+      update_count[0] <= lane_0_count;
+    end
+  end
+
+  always_ff @(posedge update_1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_band[1] <= '0;
+      update_count[1] <= '0;
+    end else begin
+      update_band[1] <= lane_1_band;
+      update_count[1] <= lane_1_count;
     end
   end
 

@@ -5,6 +5,7 @@ module wve_group_queue #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,  // opens the bank clock gates
   input  logic clear,
 
   input  logic             push,
@@ -60,9 +61,18 @@ module wve_group_queue #(
 `endif
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entries_clk;
+
+    wve_clock_gate u_entries_gate (
+      .clk        (clk),
+      .enable     (push && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (entries_clk)
+    );
+
+    always_ff @(posedge entries_clk) begin
+      entries[entry] <= push_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module wve_hlift (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,  // opens the bank clock gates
 
   // VERTICAL ROWS
   input  logic                  vl_valid,
@@ -28,6 +29,7 @@ module wve_hlift (
     ) u_high_row (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (vl_valid),
       .in_first  (vl_first),
       .in_last   (vl_last),
@@ -58,6 +60,7 @@ module wve_hlift (
     ) u_low_level_1 (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (vl_valid),
       .in_first  (vl_first),
       .in_last   (vl_last),
@@ -79,6 +82,7 @@ module wve_hlift (
       ) u_level (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (chain_valid[level-1]),
         .in_first  (chain_first[level-1]),
         .in_last   (chain_last[level-1]),

@@ -5,6 +5,7 @@ module wve_hlift_level #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,  // opens the bank clock gates
 
   input  logic                            in_valid,
   input  logic                            in_first,   // sample 0 of the row
@@ -52,11 +53,18 @@ module wve_hlift_level #(
     assign step_odd = odd_sample;
     assign step_next_even = tail ? even_sample : in_data[0];
 
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        even_sample <= in_data[0];
-        odd_sample <= in_data[1];
-      end
+    logic sample_clk;
+
+    wve_clock_gate u_sample_gate (
+      .clk        (clk),
+      .enable     (in_valid),
+      .test_enable(scan_en),
+      .gated_clk  (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      even_sample <= in_data[0];
+      odd_sample <= in_data[1];
     end
 
   end else begin : g_single
@@ -82,13 +90,29 @@ module wve_hlift_level #(
     assign step_odd = step_last ? in_data[0] : odd_sample;
     assign step_next_even = step_last ? even_sample : in_data[0];
 
-    always_ff @(posedge clk) begin
-      if (take_even) begin
-        even_sample <= in_data[0];
-      end
-      if (take_odd) begin
-        odd_sample <= in_data[0];
-      end
+    logic even_sample_clk;
+    logic odd_sample_clk;
+
+    wve_clock_gate u_even_sample_gate (
+      .clk        (clk),
+      .enable     (take_even),
+      .test_enable(scan_en),
+      .gated_clk  (even_sample_clk)
+    );
+
+    wve_clock_gate u_odd_sample_gate (
+      .clk        (clk),
+      .enable     (take_odd),
+      .test_enable(scan_en),
+      .gated_clk  (odd_sample_clk)
+    );
+
+    always_ff @(posedge even_sample_clk) begin
+      even_sample <= in_data[0];
+    end
+
+    always_ff @(posedge odd_sample_clk) begin
+      odd_sample <= in_data[0];
     end
 
   end
@@ -147,10 +171,20 @@ module wve_hlift_level #(
   assign low_sum = (SUM_BITS'(even_1) <<< 2) + SUM_BITS'(high_left) + SUM_BITS'(high_1)
                    + SUM_BITS'(2);
 
+  logic high_previous_clk;
+
+  wve_clock_gate u_high_previous_gate (
+    .clk        (clk),
+    .enable     (stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (high_previous_clk)
+  );
+
+  always_ff @(posedge high_previous_clk) begin
+    high_previous <= high_1;
+  end
+
   always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      high_previous <= high_1;
-    end
     low_2 <= LOW_BITS'(low_sum >>> 2);
   end
 

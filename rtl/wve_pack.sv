@@ -10,6 +10,7 @@ module wve_pack
   // The checks sample the reset as well.
   /* verilator lint_off SYNCASYNCNET */
   input  logic                                     rst_n,
+  input  logic                                     scan_en,  // opens the bank clock gates
   /* verilator lint_on SYNCASYNCNET */
 
   // CONFIGURATION
@@ -80,72 +81,123 @@ module wve_pack
   assign precinct_last = component == 2'd2 && component_last;
   assign start = pending_valid && (!active || (issue && precinct_last));
 
+  // BANK CLOCK GATES
+  logic pending_clk;
+  logic precinct_clk;
+  logic next_clk;
+  logic position_clk;
+
+  wve_clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (decision_valid),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  wve_clock_gate u_precinct_gate (
+    .clk        (clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gated_clk  (precinct_clk)
+  );
+
+  wve_clock_gate u_next_gate (
+    .clk        (clk),
+    .enable     (cfg_load || start),
+    .test_enable(scan_en),
+    .gated_clk  (next_clk)
+  );
+
+  wve_clock_gate u_position_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (position_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      pending_q <= '0;
-      pending_r <= '0;
       active <= 1'b0;
-      precinct_q <= '0;
-      precinct_r <= '0;
-      precinct_index <= '0;
-      precinct_bank <= '0;
-      next_index <= '0;
-      next_bank <= '0;
     end else begin
       if (decision_valid) begin
         pending_valid <= 1'b1;
-        pending_q <= decision_q;
-        pending_r <= decision_r;
       end else if (start) begin
         pending_valid <= 1'b0;
       end
 
       if (start) begin
         active <= 1'b1;
-        precinct_q <= pending_q;
-        precinct_r <= pending_r;
-        precinct_index <= next_index;
-        precinct_bank <= next_bank;
       end else if (issue && precinct_last) begin
         active <= 1'b0;
       end
+    end
+  end
 
-      // The bank of component c of precinct k is (3k + c) mod 4, so the
-      // first bank steps by 3.
-      if (cfg_load) begin
-        next_index <= '0;
-        next_bank <= '0;
-      end else if (start) begin
-        next_index <= next_index + 1'b1;
-        next_bank <= next_bank + 2'd3;
-      end
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+      pending_r <= '0;
+    end else begin
+      pending_q <= decision_q;
+      pending_r <= decision_r;
+    end
+  end
+
+  always_ff @(posedge precinct_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      precinct_q <= '0;
+      precinct_r <= '0;
+      precinct_index <= '0;
+      precinct_bank <= '0;
+    end else begin
+      precinct_q <= pending_q;
+      precinct_r <= pending_r;
+      precinct_index <= next_index;
+      precinct_bank <= next_bank;
+    end
+  end
+
+  // The bank of component c of precinct k is (3k + c) mod 4, so the
+  // first bank steps by 3.
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_index <= '0;
+      next_bank <= '0;
+    end else if (cfg_load) begin
+      next_index <= '0;
+      next_bank <= '0;
+    end else begin
+      next_index <= next_index + 1'b1;
+      next_bank <= next_bank + 2'd3;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       component <= '0;
-      address <= '0;
       band <= '0;
-      run_position <= '0;
       reserved <= '0;
     end else begin
       if (issue) begin
         if (component_last) begin
-          address <= '0;
           component <= (component == 2'd2) ? 2'd0 : component + 1'b1;
-        end else begin
-          address <= address + 1'b1;
         end
         if (band_last) begin
           band <= band + 1'b1;
-          run_position <= '0;
-        end else begin
-          run_position <= run_position + 1'b1;
         end
       end
       reserved <= reserved + RESERVE_BITS'(issue) - RESERVE_BITS'(pop);
+    end
+  end
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+      run_position <= '0;
+    end else begin
+      address <= component_last ? '0 : address + 1'b1;
+      run_position <= band_last ? '0 : run_position + 1'b1;
     end
   end
 
@@ -209,18 +261,23 @@ module wve_pack
     end
   end
 
+  // The read address drives the SRAM pins through the precinct buffer's
+  // AND-OR, so it keeps its multiplexer on the unit clock.
   always_ff @(posedge clk) begin
     if (issue) begin
       rd_bank <= precinct_bank + component;
       rd_addr <= address;
-      request_tag.truncation <= truncation;
-      request_tag.run_first <= run_position == 3'd0;
-      request_tag.run_last <= run_position == 3'd7 || band_last;
-      request_tag.precinct_first <= component == 2'd0 && address == 10'd0;
-      request_tag.precinct_last <= precinct_last;
     end
     macro_tag <= request_tag;
     data_tag <= macro_tag;
+  end
+
+  always_ff @(posedge position_clk) begin
+    request_tag.truncation <= truncation;
+    request_tag.run_first <= run_position == 3'd0;
+    request_tag.run_last <= run_position == 3'd7 || band_last;
+    request_tag.precinct_first <= component == 2'd0 && address == 10'd0;
+    request_tag.precinct_last <= precinct_last;
   end
 
   // LOOKAHEAD
@@ -239,6 +296,7 @@ module wve_pack
   ) u_lookahead (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .push                (data_valid),
     .push_group          (rd_data),
     .push_truncation     (data_tag.truncation),
@@ -270,6 +328,7 @@ module wve_pack
   wve_pack_field u_field (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .header_index        (precinct_index),
     .header_q            (precinct_q),
     .header_r            (precinct_r),

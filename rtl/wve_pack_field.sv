@@ -4,6 +4,7 @@ module wve_pack_field
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,          // opens the bank clock gates
 
   // HEADER OF THE PRECINCT BEING READ
   input  logic [9:0]               header_index,
@@ -85,8 +86,6 @@ module wve_pack_field
     if (!rst_n) begin
       header_sent <= 1'b0;
       field_valid <= 1'b0;
-      field_length <= '0;
-      field_last <= 1'b0;
     end else begin
       if (advance && header_due) begin
         header_sent <= 1'b1;
@@ -97,17 +96,31 @@ module wve_pack_field
       if (advance) begin
         field_valid <= header_due || group_ready;
       end
-      if (load) begin
-        field_length <= header_due ? 7'd64 : length;
-        field_last <= !header_due && head_precinct_last;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      field_bits <= header_due ? {header_index, header_q, header_r, header_budget, 36'd0} : group_bits;
+  // FIELD REGISTER
+  logic field_clk;
+
+  wve_clock_gate u_field_gate (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(scan_en),
+    .gated_clk  (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_length <= '0;
+      field_last <= 1'b0;
+    end else begin
+      field_length <= header_due ? 7'd64 : length;
+      field_last <= !header_due && head_precinct_last;
     end
+  end
+
+  always_ff @(posedge field_clk) begin
+    field_bits <= header_due ? {header_index, header_q, header_r, header_budget, 36'd0} : group_bits;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module wve_pack_lookahead
 )(
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,              // opens the bank clock gates
 
   // GROUPS FROM THE PRECINCT BUFFER
   input  logic                   push,
@@ -70,25 +71,58 @@ module wve_pack_lookahead
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   occupancy;
   logic                    head_run_last;
+  logic                    write_clk;
+  logic                    read_clk;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_entry;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    wve_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (push && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_entry;
+    end
+  end
+
+  wve_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  wve_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       occupancy <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
       occupancy <= occupancy + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
     end
   end
@@ -126,17 +160,21 @@ module wve_pack_lookahead
   assign flag_push = push && push_run_last;
   assign flag_pop = pop && head_run_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_any <= 1'b0;
+    end else begin
+      run_any <= run_flag && !push_run_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       flags <= '0;
       flag_write_pointer <= '0;
       flag_read_pointer <= '0;
       flag_count <= '0;
     end else begin
-      if (push) begin
-        run_any <= run_flag && !push_run_last;
-      end
       if (flag_push) begin
         flags[flag_write_pointer] <= run_flag;
         flag_write_pointer <= flag_write_pointer + 1'b1;

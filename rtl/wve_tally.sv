@@ -9,6 +9,7 @@ module wve_tally
   /* verilator lint_off SYNCASYNCNET */
   input  logic                                    rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                                    scan_en,  // opens the bank clock gates
 
   // UPDATES FROM GROUPING
   input  logic [1:0]                              tu_low_valid,
@@ -40,7 +41,11 @@ module wve_tally
   endfunction
 
   // COUNTERS
+  // The bands write their counters on separate gated clocks, which Verilator
+  // reports as multiple drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [BANDS-1:0][COUNTS-1:0][7:0] counters;
+  /* verilator lint_on MULTIDRIVEN */
 
   for (genvar band = 0; band < BANDS; band++) begin : g_band
     localparam int WIDTH = counter_bits(band);
@@ -48,10 +53,20 @@ module wve_tally
     logic [1:0]                  port_valid;
     logic [1:0][4:0]             port_band;
     logic [1:0][COUNT_BITS-1:0]  port_count;
+    logic                        counters_clk;
 
     assign port_valid = high_row_band(band) ? tu_high_valid : tu_low_valid;
     assign port_band  = high_row_band(band) ? tu_high_band  : tu_low_band;
     assign port_count = high_row_band(band) ? tu_high_count : tu_low_count;
+
+    // Clocked in the clearing cycle and by an update of the band on either port
+    wve_clock_gate u_counters_gate (
+      .clk        (clk),
+      .enable     (tally_clear || (port_valid[0] && port_band[0] == 5'(band))
+                   || (port_valid[1] && port_band[1] == 5'(band))),
+      .test_enable(scan_en),
+      .gated_clk  (counters_clk)
+    );
 
     for (genvar count = 0; count < COUNTS; count++) begin : g_count
       logic first_hit;
@@ -63,9 +78,8 @@ module wve_tally
       assign hits = {first_hit && second_hit, first_hit ^ second_hit};
 
       // An update in the clearing cycle is kept, so it counts for the next
-      // precinct. The counter loads every cycle, because adding zero costs
-      // less than a hold multiplexer in flip-flops without an enable.
-      always_ff @(posedge clk or negedge rst_n) begin
+      // precinct.
+      always_ff @(posedge counters_clk or negedge rst_n) begin
         if (!rst_n) begin
           counters[band][count][WIDTH-1:0] <= '0;
         end else begin

@@ -56,6 +56,7 @@ module color_vlift_tb;
   wve_color u_color (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .s_pix_tdata       (s_pix_tdata),
     .s_pix_tvalid      (s_pix_tvalid),
     .s_pix_tready      (s_pix_tready),

@@ -19,10 +19,14 @@ module tb_hlift_group;
   int cycles;
   int precincts;
   int errors;
+  int gates;          // clock gates in the design
+  int gates_opened;   // of them, opened by scan_en
+  bit scan_phase;
 
   // DESIGN
   logic clk;
   logic rst_n;
+  logic scan_en;                                  // high only in the scan phase at the end
   logic cfg_load;
   logic vl_valid;
   logic vl_first;
@@ -46,6 +50,7 @@ module tb_hlift_group;
   wve_hlift u_hlift (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .vl_valid(vl_valid),
     .vl_first(vl_first),
     .vl_last (vl_last),
@@ -58,6 +63,7 @@ module tb_hlift_group;
   wve_group u_group (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_load     (cfg_load),
     .hl_valid     (hl_valid),
     .hl_coef      (hl_coef),
@@ -98,6 +104,7 @@ module tb_hlift_group;
     end
 
     rst_n = 1'b0;
+    scan_en = 1'b0;
     {cfg_load, vl_valid, vl_first, vl_last, vl_low, vl_high} = '0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -114,6 +121,15 @@ module tb_hlift_group;
     end
     {cfg_load, vl_valid, vl_first, vl_last} = '0;
     repeat (200) @(negedge clk);
+
+    // SCAN PHASE
+    // Every clock gate must pass the clock while scan_en is high, with its enable low. The banks
+    // then load what they see, so the register copies below stop comparing.
+    scan_phase = 1'b1;
+    scan_en = 1'b1;
+    repeat (4) @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
     finish_checks();
   end
 
@@ -324,6 +340,64 @@ module tb_hlift_group;
     end
   end
 
+  // CLOCK GATES AND REGISTER COPIES
+  // The checkers below are bound into the design. The copies load under the hold multiplexer's
+  // condition and catch loads that never reach an output.
+  bind wve_clock_gate tb_gate_check u_gate_check (
+    .clk      (clk),
+    .enable   (enable),
+    .gated_clk(gated_clk)
+  );
+
+  bind wve_hlift_level tb_sample_copy #(
+    .SAMPLES(SAMPLES),
+    .IN_BITS(IN_BITS)
+  ) u_sample_copy (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (in_valid),
+    .in_first     (in_first),
+    .in_data      (in_data),
+    .stage_valid  (stage_valid[1]),
+    .high_1       (high_1),
+    .even_sample  (even_sample),
+    .odd_sample   (odd_sample),
+    .high_previous(high_previous)
+  );
+
+  bind wve_group_component tb_partial_copy u_partial_copy (
+    .clk       (clk),
+    .band_valid(band_valid),
+    .complete  (complete),
+    .position  (position),
+    .band_coef (band_coef),
+    .partial   (partial)
+  );
+
+  bind wve_group_queue tb_entries_copy #(
+    .WIDTH(WIDTH),
+    .DEPTH(DEPTH)
+  ) u_entries_copy (
+    .clk          (clk),
+    .push         (push),
+    .write_pointer(write_pointer),
+    .push_data    (push_data),
+    .entries      (entries)
+  );
+
+  bind wve_group_merge tb_update_copy u_update_copy (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pop         (pop),
+    .lane_1_valid(lane_1_valid),
+    .lane_0_band (lane_0_band),
+    .lane_0_count(lane_0_count),
+    .lane_1_band (lane_1_band),
+    .lane_1_count(lane_1_count),
+    .update_band (update_band),
+    .update_count(update_count)
+  );
+
   // RESULT
   task automatic report_error(input string message);
     errors++;
@@ -349,6 +423,10 @@ module tb_hlift_group;
     if (tally_precinct != precincts) begin
       report_error($sformatf("%0d tally_done pulses, expected %0d", tally_precinct, precincts));
     end
+    if (gates_opened != gates) begin
+      report_error($sformatf("%0d of %0d clock gates opened with scan_en", gates_opened, gates));
+    end
+    $display("clock gates: %0d, %0d of them opened with scan_en", gates, gates_opened);
     $display("longest wait of a held group in cycles, bands 3 to 7: %0d %0d %0d %0d %0d",
              held_wait_max[3], held_wait_max[4], held_wait_max[5], held_wait_max[6],
              held_wait_max[7]);
@@ -362,5 +440,199 @@ module tb_hlift_group;
       $fatal(1, "FAIL: %0d errors", errors);
     end
   endtask
+
+endmodule
+
+// Clock gate of the design: enable known after reset, open while scan_en is high.
+module tb_gate_check (
+  input logic clk,
+  input logic enable,
+  input logic gated_clk
+);
+
+  bit scan_edge;   // scan_en was high at the last rising edge of clk
+  bit opened;
+  bit counted;
+
+  initial tb_hlift_group.gates++;
+
+  always @(posedge clk) begin
+    scan_edge <= tb_hlift_group.scan_en;
+    if (tb_hlift_group.rst_n === 1'b1 && $isunknown(enable)) begin
+      tb_hlift_group.report_error($sformatf("%m: unknown enable"));
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    opened = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (scan_edge && !opened) begin
+      tb_hlift_group.report_error($sformatf("%m: closed while scan_en is high"));
+    end
+    if (scan_edge && opened && !counted) begin
+      counted = 1'b1;
+      tb_hlift_group.gates_opened++;
+    end
+    opened = 1'b0;
+  end
+
+endmodule
+
+// Held samples of one lifting level.
+module tb_sample_copy #(
+  parameter int SAMPLES = 1,
+  parameter int IN_BITS = 11
+) (
+  input logic                            clk,
+  input logic                            rst_n,
+  input logic                            in_valid,
+  input logic                            in_first,
+  input logic [SAMPLES-1:0][IN_BITS-1:0] in_data,
+  input logic                            stage_valid,
+  input logic [IN_BITS:0]                high_1,
+  input logic [IN_BITS-1:0]              even_sample,
+  input logic [IN_BITS-1:0]              odd_sample,
+  input logic [IN_BITS:0]                high_previous
+);
+
+  logic [IN_BITS-1:0] expected_even;
+  logic [IN_BITS-1:0] expected_odd;
+  logic [IN_BITS:0]   expected_high;
+  logic               odd_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_next <= 1'b0;
+    end else if (in_valid) begin
+      odd_next <= in_first || !odd_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (SAMPLES == 2) begin
+      if (in_valid) begin
+        expected_even <= in_data[0];
+        expected_odd <= in_data[SAMPLES-1];
+      end
+    end else begin
+      if (in_valid && (in_first || !odd_next)) begin
+        expected_even <= in_data[0];
+      end
+      if (in_valid && !in_first && odd_next) begin
+        expected_odd <= in_data[0];
+      end
+    end
+    if (stage_valid) begin
+      expected_high <= high_1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!tb_hlift_group.scan_phase
+        && {even_sample, odd_sample, high_previous} !== {expected_even, expected_odd, expected_high}) begin
+      tb_hlift_group.report_error($sformatf("%m: held samples differ from their copy"));
+    end
+  end
+
+endmodule
+
+// Partial groups of one grouping component.
+module tb_partial_copy
+  import wve_pkg::*;
+(
+  input logic                           clk,
+  input logic [7:0]                     band_valid,
+  input logic [7:0]                     complete,
+  input logic [7:0][1:0]                position,
+  input logic [7:0][COEF_BITS-1:0]      band_coef,
+  input logic [7:0][2:0][COEF_BITS-1:0] partial
+);
+
+  logic [7:0][2:0][COEF_BITS-1:0] expected;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (band_valid[b] && !complete[b]) begin
+        expected[b][position[b]] <= band_coef[b];
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!tb_hlift_group.scan_phase && partial !== expected) begin
+      tb_hlift_group.report_error($sformatf("%m: partial groups differ from their copy"));
+    end
+  end
+
+endmodule
+
+// Entries of one tally update queue.
+module tb_entries_copy #(
+  parameter int WIDTH = 7,
+  parameter int DEPTH = 4
+) (
+  input logic                          clk,
+  input logic                          push,
+  input logic [$clog2(DEPTH)-1:0]      write_pointer,
+  input logic [WIDTH-1:0]              push_data,
+  input logic [DEPTH-1:0][WIDTH-1:0]   entries
+);
+
+  logic [DEPTH-1:0][WIDTH-1:0] expected;
+
+  always @(posedge clk) begin
+    if (push) begin
+      expected[write_pointer] <= push_data;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!tb_hlift_group.scan_phase && entries !== expected) begin
+      tb_hlift_group.report_error($sformatf("%m: queue entries differ from their copy"));
+    end
+  end
+
+endmodule
+
+// Update lanes of one tally port.
+module tb_update_copy (
+  input logic            clk,
+  input logic            rst_n,
+  input logic [2:0]      pop,
+  input logic            lane_1_valid,
+  input logic [4:0]      lane_0_band,
+  input logic [3:0]      lane_0_count,
+  input logic [4:0]      lane_1_band,
+  input logic [3:0]      lane_1_count,
+  input logic [1:0][4:0] update_band,
+  input logic [1:0][3:0] update_count
+);
+
+  logic [1:0][4:0] expected_band;
+  logic [1:0][3:0] expected_count;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_band <= '0;
+      expected_count <= '0;
+    end else begin
+      if (|pop) begin
+        expected_band[0] <= lane_0_band;
+        expected_count[0] <= lane_0_count;
+      end
+      if (lane_1_valid) begin
+        expected_band[1] <= lane_1_band;
+        expected_count[1] <= lane_1_count;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!tb_hlift_group.scan_phase && {update_band, update_count} !== {expected_band, expected_count}) begin
+      tb_hlift_group.report_error($sformatf("%m: update lanes differ from their copy"));
+    end
+  end
 
 endmodule

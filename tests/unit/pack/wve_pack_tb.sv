@@ -12,10 +12,14 @@ module wve_pack_tb;
 
   // CLOCK AND RESET
   logic   clk = 1'b0;
-  logic   rst_n = 1'b0;
+  logic   rst_n = 1'b1;
   longint cycle = 0;
 
   always #4.5 clk = ~clk;
+
+  // The reset must fall after time 0. A gated bank sees no clock edge in
+  // reset, so it is reset only by that edge.
+  initial #1 rst_n = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -85,6 +89,7 @@ module wve_pack_tb;
   wve_pack u_pack (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .cfg_load       (cfg_load),
     .cfg_budget     (cfg_budget),
     .cfg_gain       (cfg_gain),
@@ -247,7 +252,11 @@ module wve_pack_tb;
         decision_q <= decision_memory[precinct][8:5];
         decision_r <= decision_memory[precinct][4:0];
         @(posedge clk);
+        // Q and R count only with decision_valid, so they change while it is
+        // low to catch a bank that loads them in other cycles.
         decision_valid <= 1'b0;
+        decision_q <= QUANT_BITS'($urandom);
+        decision_r <= REFINE_BITS'($urandom);
         precinct++;
       end
     end

@@ -13,7 +13,7 @@ module tally_alloc_tb;
   // The allocator clock is gated as in the top level, with a latch that is
   // open while clk is low.
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic gate_enable;
   logic gate_open = 1'b0;
   logic alloc_clk;
@@ -60,6 +60,7 @@ module tally_alloc_tb;
   ) u_tally (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .tu_low_valid  (tu_low_valid),
     .tu_low_band   (tu_low_band),
     .tu_low_count  (tu_low_count),
@@ -76,6 +77,7 @@ module tally_alloc_tb;
   ) u_alloc (
     .clk             (alloc_clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .tally_done      (tally_done),
     .cfg_budget      (cfg_budget),
     .cfg_gain        (cfg_gain),
@@ -236,6 +238,7 @@ module tally_alloc_tb;
           3: count = MAG_BITS;                                            // largest
           4: count = 0;                                                   // empty
           5: count = random_range(0, 2);                                  // flat picture
+          7: count = level;                                               // one count a band
           default: count = (random_range(0, 1) == 0) ? MAG_BITS : random_range(0, 3);  // text
         endcase
         if (count < 0) begin
@@ -368,15 +371,30 @@ module tally_alloc_tb;
     return (take > left) ? left : take;
   endfunction
 
+  // Directed runs start a precinct in the clearing cycle of the one before,
+  // with these update slots in that first cycle.
+  bit         no_gap = 1'b0;
+  bit         start_in_clear = 1'b0;
+  logic [1:0] clear_high_slots = '0;
+  logic [1:0] clear_low_slots = '0;
+  int         clear_starts = 0;
+  int         feed_errors = 0;
+
+  function automatic logic [1:0] take_slots(input int take);
+    return (take == 2) ? 2'b11 : (take == 1) ? 2'b01 : 2'b00;
+  endfunction
+
   // Updates are driven after the falling edge. The last update carries
   // tally_done.
   task automatic feed_precinct();
     int high_next;
     int low_next;
-    int high_take;
-    int low_take;
+    logic [1:0] high_slots;
+    logic [1:0] low_slots;
+    bit first;
     high_next = 0;
     low_next = 0;
+    first = 1'b1;
     cfg_budget = BUDGET_BITS'(budget);
     for (int band = 0; band < BANDS; band++) begin
       cfg_gain[band] = GAIN_BITS'(gains[band]);
@@ -384,23 +402,37 @@ module tally_alloc_tb;
     end
 
     while (high_next < GROUPS_PER_PORT || low_next < GROUPS_PER_PORT) begin
-      high_take = port_take(GROUPS_PER_PORT - high_next);
-      low_take = port_take(GROUPS_PER_PORT - low_next);
+      if (first && start_in_clear) begin
+        high_slots = clear_high_slots;
+        low_slots = clear_low_slots;
+        if (tally_clear === 1'b1) begin
+          clear_starts++;
+        end else begin
+          feed_errors++;
+          $display("FAIL directed precinct at cycle %0d does not start in the clearing cycle", cycle_count);
+        end
+      end else begin
+        high_slots = take_slots(port_take(GROUPS_PER_PORT - high_next));
+        low_slots = take_slots(port_take(GROUPS_PER_PORT - low_next));
+      end
+      first = 1'b0;
       tu_high_valid = '0;
       tu_low_valid = '0;
-      for (int update = 0; update < high_take; update++) begin
-        tu_high_valid[update] = 1'b1;
-        tu_high_band[update] = 5'(high_band[high_next]);
-        tu_high_count[update] = COUNT_BITS'(high_count[high_next]);
-        high_next++;
+      for (int update = 0; update < 2; update++) begin
+        if (high_slots[update]) begin
+          tu_high_valid[update] = 1'b1;
+          tu_high_band[update] = 5'(high_band[high_next]);
+          tu_high_count[update] = COUNT_BITS'(high_count[high_next]);
+          high_next++;
+        end
+        if (low_slots[update]) begin
+          tu_low_valid[update] = 1'b1;
+          tu_low_band[update] = 5'(low_band[low_next]);
+          tu_low_count[update] = COUNT_BITS'(low_count[low_next]);
+          low_next++;
+        end
       end
-      for (int update = 0; update < low_take; update++) begin
-        tu_low_valid[update] = 1'b1;
-        tu_low_band[update] = 5'(low_band[low_next]);
-        tu_low_count[update] = COUNT_BITS'(low_count[low_next]);
-        low_next++;
-      end
-      tally_done = high_take + low_take > 0 && high_next == GROUPS_PER_PORT && low_next == GROUPS_PER_PORT;
+      tally_done = (high_slots | low_slots) != '0 && high_next == GROUPS_PER_PORT && low_next == GROUPS_PER_PORT;
       @(negedge clk);
     end
 
@@ -428,6 +460,161 @@ module tally_alloc_tb;
     clear_before <= tally_clear;
   end
 
+  // Q, R and the decision time hold from one decision to the next.
+  logic [QUANT_BITS+REFINE_BITS+5:0] decision_held = '0;
+
+  always @(negedge clk) begin
+    if (rst_n && decision_valid !== 1'b1 && {decision_q, decision_r, decision_cycles} !== decision_held) begin
+      protocol_errors++;
+      $display("FAIL decision changed at cycle %0d without decision_valid", cycle_count);
+    end
+    decision_held <= {decision_q, decision_r, decision_cycles};
+  end
+
+  // GATED CLOCKS
+  // A band's counters are clocked exactly in the clearing cycle and in the
+  // cycles that update the band. Each bank of the allocator is clocked a
+  // fixed number of times a precinct.
+  localparam int SLOTS = BANDS / LANES;
+
+  int band_edges[BANDS];
+  int band_expected[BANDS];
+  int slot_edges[SLOTS];
+  int read_edges = 0;
+  int histogram_edges = 0;
+  int class_edges = 0;
+  int quantization_edges = 0;
+  int remaining_edges = 0;
+  int decision_edges = 0;
+  int decisions = 0;
+
+  for (genvar band = 0; band < BANDS; band++) begin : g_band_clock
+    always @(posedge u_tally.g_band[band].counters_clk) begin
+      if (rst_n) begin
+        band_edges[band]++;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_clock
+    always @(posedge u_alloc.u_refine.g_slot[slot].increase_clk) begin
+      if (rst_n) begin
+        slot_edges[slot]++;
+      end
+    end
+  end
+
+  always @(posedge u_alloc.read_band_clk) begin
+    if (rst_n) begin
+      read_edges++;
+    end
+  end
+
+  always @(posedge u_alloc.u_size.histogram_clk) begin
+    if (rst_n) begin
+      histogram_edges++;
+    end
+  end
+
+  always @(posedge u_alloc.u_size.class_nonzero_clk) begin
+    if (rst_n) begin
+      class_edges++;
+    end
+  end
+
+  always @(posedge u_alloc.u_size.quantization_clk) begin
+    if (rst_n) begin
+      quantization_edges++;
+    end
+  end
+
+  always @(posedge u_alloc.u_size.remaining_clk) begin
+    if (rst_n) begin
+      remaining_edges++;
+    end
+  end
+
+  always @(posedge u_alloc.decision_clk) begin
+    if (rst_n) begin
+      decision_edges++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int band = 0; band < BANDS; band++) begin
+        if (band % BANDS_PER_COMPONENT < 2) begin
+          band_expected[band] += int'(tally_clear || (tu_high_valid[0] && tu_high_band[0] == 5'(band))
+                                      || (tu_high_valid[1] && tu_high_band[1] == 5'(band)));
+        end else begin
+          band_expected[band] += int'(tally_clear || (tu_low_valid[0] && tu_low_band[0] == 5'(band))
+                                      || (tu_low_valid[1] && tu_low_band[1] == 5'(band)));
+        end
+      end
+      decisions += int'(decision_valid === 1'b1);
+    end
+  end
+
+  function automatic int clock_errors();
+    int errors;
+    int edges;
+    errors = 0;
+    edges = 0;
+    foreach (band_edges[band]) begin
+      edges += band_edges[band];
+    end
+    $display("band clocks ran %0d times in %0d cycles, allocator banks checked over %0d decisions",
+             edges, cycle_count, decisions);
+    for (int band = 0; band < BANDS; band++) begin
+      if (band_edges[band] != band_expected[band]) begin
+        errors++;
+        $display("FAIL band %0d counters clocked %0d times, expected %0d", band, band_edges[band], band_expected[band]);
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_edges[slot] != decisions) begin
+        errors++;
+        $display("FAIL increases of slot %0d clocked %0d times in %0d decisions", slot, slot_edges[slot], decisions);
+      end
+    end
+    if (read_edges != 2 * SLOTS * decisions || histogram_edges != (SLOTS + 1) * decisions
+        || class_edges != (SLOTS + 1) * decisions || quantization_edges != decisions
+        || remaining_edges != decisions || decision_edges != decisions) begin
+      errors++;
+      $display("FAIL allocator banks clocked %0d (read), %0d (histogram), %0d (classes), %0d (Q), %0d (remaining), %0d (decision) times in %0d decisions",
+               read_edges, histogram_edges, class_edges, quantization_edges, remaining_edges, decision_edges, decisions);
+    end
+    return errors;
+  endfunction
+
+  // TALLY AT THE PRECINCT END
+  // After the last update every counter holds exactly its count of this
+  // precinct, and the counts of a band add up to its groups.
+  int tally_errors = 0;
+  int tally_checks = 0;
+
+  task automatic check_tally(input string origin);
+    int total;
+    int held;
+    for (int band = 0; band < BANDS; band++) begin
+      total = 0;
+      for (int m = 0; m < COUNTS; m++) begin
+        held = int'(u_tally.counters[band][m]);
+        total += held;
+        if (held != counts[band][m]) begin
+          tally_errors++;
+          $display("FAIL %s: band %0d count %0d tallied %0d, expected %0d", origin, band, m, held, counts[band][m]);
+        end
+      end
+      if (total != band_groups(band % BANDS_PER_COMPONENT)) begin
+        tally_errors++;
+        $display("FAIL %s: band %0d tallies %0d groups of %0d", origin, band, total,
+                 band_groups(band % BANDS_PER_COMPONENT));
+      end
+    end
+    tally_checks++;
+  endtask
+
   // CHECKING
   int passed = 0;
   int failed = 0;
@@ -446,6 +633,7 @@ module tally_alloc_tb;
     build_updates();
     feed_precinct();
     done_cycle = cycle_count - 1;
+    check_tally(origin);
 
     while (decision_valid !== 1'b1 && cycle_count - done_cycle < 40) begin
       @(negedge clk);
@@ -477,9 +665,47 @@ module tally_alloc_tb;
 
     // The next precinct may start in the clearing cycle.
     @(negedge clk);
-    repeat (random_range(-2, 3)) begin
-      @(negedge clk);
+    if (!no_gap) begin
+      repeat (random_range(-2, 3)) begin
+        @(negedge clk);
+      end
     end
+  endtask
+
+  // DIRECTED PRECINCTS
+  // Each starts in the clearing cycle of the one before, with an update in
+  // slot 0, slot 1 or both of a row, or of both rows.
+  task automatic run_clear_starts();
+    logic [3:0] patterns[7] = '{4'b01_00, 4'b10_00, 4'b11_00, 4'b00_01, 4'b00_10, 4'b00_11, 4'b11_11};
+    fill_counts(0);
+    fill_config(0);
+    no_gap = 1'b1;
+    run_precinct("before the clearing cycle", -1, -1);
+    start_in_clear = 1'b1;
+    foreach (patterns[index]) begin
+      {clear_high_slots, clear_low_slots} = patterns[index];
+      fill_counts(index % 2 == 0 ? 0 : 6);
+      fill_config(index % 5);
+      run_precinct($sformatf("clearing cycle, high slots %b, low slots %b", clear_high_slots, clear_low_slots), -1, -1);
+    end
+    no_gap = 1'b0;
+    start_in_clear = 1'b0;
+  endtask
+
+  // Every group of a band at one count fills that band's counter: 240 in
+  // bands 0 to 2 and 15 in bands 6 and 7.
+  task automatic run_full_counters();
+    for (int precinct = 0; precinct < 8; precinct++) begin
+      fill_counts(7);
+      fill_config(precinct % 5);
+      run_precinct($sformatf("one count a band %0d", precinct), -1, -1);
+    end
+    fill_counts(3);
+    fill_config(4);
+    run_precinct("all groups at count 11", -1, -1);
+    fill_counts(4);
+    fill_config(4);
+    run_precinct("all groups at count 0", -1, -1);
   endtask
 
   // PICTURE CASES
@@ -538,6 +764,9 @@ module tally_alloc_tb;
       random_state = random_state ^ longint'(seed);
     end
 
+    // The reset falls after time 0, so that the asynchronous resets see its
+    // edge. The gated banks get no clock edge in reset.
+    #1 rst_n = 1'b0;
     repeat (3) begin
       @(negedge clk);
     end
@@ -561,8 +790,16 @@ module tally_alloc_tb;
       run_file(cases);
     end
 
+    run_clear_starts();
+    run_full_counters();
+    if (clear_starts != 7) begin
+      $display("FAIL %0d of 7 directed precincts started in the clearing cycle", clear_starts);
+      failed++;
+    end
+
     $display("lanes %0d, worst decision time %0d cycles, %0d decisions exactly at budget",
              LANES, worst_cycles, boundary_hits);
+    $display("tally checked at %0d precinct ends, %0d errors", tally_checks, tally_errors);
     $write("Q seen:");
     for (int q = 0; q < 16; q++) begin
       $write(" %0d", q_seen[q]);
@@ -575,7 +812,7 @@ module tally_alloc_tb;
     repeat (4) begin
       @(negedge clk);
     end
-    if (protocol_errors != 0) begin
+    if (protocol_errors != 0 || tally_errors != 0 || feed_errors != 0 || clock_errors() != 0) begin
       failed++;
     end
     $display("%0d passed, %0d failed", passed, failed);

@@ -263,6 +263,14 @@ module regs_tb;
     axil_write(12'h25c, 32'h0000_0002, 4'b0010);
     read_expect(12'h25c, 31);
 
+    // address, data and strobes without the valids change nothing
+    @(negedge axil_clk);
+    awaddr = 12'h25c;
+    wdata = 32'd9;
+    wstrb = 4'hf;
+    repeat (3) @(negedge axil_clk);
+    read_expect(12'h25c, 31);
+
     // sticky errors from one-cycle pulses at both clk phases
     pulse_errors(2'b01);
     read_expect(12'h010, 1);
@@ -300,6 +308,13 @@ module regs_tb;
     decide(12);
     decide(30);
     decide(17);
+    read_expect(12'h014, 30);
+
+    // decision_cycles without decision_valid is not a decision
+    @(posedge clk);
+    #1;
+    decision_cycles = 6'd50;
+    repeat (2) @(posedge clk);
     read_expect(12'h014, 30);
     axil_write(12'h014, 0, 4'b0010);
     read_expect(12'h014, 30);
@@ -360,6 +375,11 @@ module regs_tb;
     join
     expect_equal("copy before write", cfg_height, 20);
 
+    // writes during the frame stay out of the copy, also at an early start of frame
+    axil_write(12'h008, 250);
+    axil_write(12'h114, 2);
+    axil_write(12'h250, 9);
+
     // an early start of frame cuts the copy's height to the line pairs it keeps, and HEIGHT
     // keeps the written value for the next copy
     @(posedge clk);
@@ -379,6 +399,9 @@ module regs_tb;
     expect_equal("cfg_priority after a cut", cfg_priority[20], 3);
     expect_equal("cfg_enable after a cut", cfg_enable, 1);
     read_expect(12'h004, 30);
+    axil_write(12'h008, 200);
+    axil_write(12'h114, 0);
+    axil_write(12'h250, 3);
     read_expect(12'h00c, 1);
     @(posedge clk);
     #1;
