@@ -66,7 +66,7 @@ module wve_pack_lookahead
   end
 
   // GROUP STORE
-  logic [ENTRY_BITS-1:0]   entries [DEPTH];
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   occupancy;
