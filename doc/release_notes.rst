@@ -2,6 +2,39 @@
 Release notes
 =============
 
+Release 1.0.1
+=============
+
+Release 1.0.1 is the hard macro of Mandala-WVE built from commit 1e86372, and it is signed
+off. Run 21 built it from a clean checkout of that commit with an empty build folder:
+``make signoff SIGNOFF_FLAGS=--record``, then ``signoff run signoff/wve.toml --release`` on
+the same build, then ``make handoff``.
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record (59.8 minutes)
+    SIGNOFF PASS wve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-check scan_shift, xcheck, floorplan, insertion, reset_reach: PASS
+
+    signoff run signoff/wve.toml --release (42.8 minutes)
+    SIGNOFF PASS wve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    make handoff (1.5 minutes)
+    hand-off views: PASS
+
+The layout and the delivered views are release 1.0's: the final GDS has the same MD5
+(8478024d34c3fb9e031437e231c4f7e0), and every sign-off figure is unchanged. What changed is
+the sign-off's deck set. The kit's density rules are the die's, and the chip judges them with
+its own TopMetal2, so the sign-off leaves them out and the pending list is empty. The density
+fill stays, and ``make density`` reports each layer's density to the chip (integration notes,
+section Fill and density).
+
+Known limitations are those of release 1.0 below, except the first, which no longer applies
+to the block: the SRAMs cannot be tested from the chip, a line paced at the pixel rate is held
+off for up to about 165 cycles, the timing models describe functional mode only, and one
+mutant survives in redundant logic of the tally while the equivalence check runs with
+``golden_x: dont_care``. What was not run is listed under release 1.0.
+
 Release 1.0
 ===========
 

@@ -230,6 +230,18 @@ checks' own counts in the records.
      - 0 (sign-off: 0 of the main rules, 1 density)
      - 1,284,668
      - `closure and release <closure_release.rst>`_
+   * - 21
+     - same layout inputs; sign-off without the kit's density rules; ``make signoff`` with
+       ``--record`` and ``--release`` from a clean checkout of 1e86372
+     - whole sign-off, SIGNOFF PASS, release run SIGNOFF PASS; own checks and hand-off check
+       pass; GDS identical to run 20's
+     - +0.285
+     - 0.00
+     - +0.119
+     - 0
+     - 0 (sign-off: 0 of the main rules)
+     - 1,284,668
+     - `release 1.0.1 <release_1_0_1.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
