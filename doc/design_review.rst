@@ -226,7 +226,8 @@ covers it.
      - Enables are judged after the clock tree, by the slack at every gate
        enable pin at the slow corner. Gates are not capped at 64 loads; the
        largest bank is 88.
-     - Run 22, slack at the gate enable pins after the tree (runs record
+     - make gate-slack on run 22's final layout: all 252 enables timed,
+       worst +1.649 ns setup (slow) and +0.205 ns hold (fast) (run record
        Register bank gating).
    * - G2
      - Narrower tally counters have no headroom: one extra count in a band
@@ -302,7 +303,8 @@ covers it.
      - The tally's 24 band trees land in the congested middle opening.
      - moderate
      - Judged by global route overflow and the congestion map.
-     - Run 22, global route.
+     - Run 22: no overflow after global route, 0 violations after detailed
+       routing.
    * - G11
      - Registers that drive output ports or SRAM pins would move their
        clock arrival, against port budgets and the SRAM hold budget.
@@ -330,7 +332,7 @@ covers it.
      - minor
      - The specification now counts shares over the unit clock's cycles and
        charges each gate.
-     - Sign-off power on the workload (run 22).
+     - Sign-off power on the workload: 58.6 mW in run 22.
    * - G15
      - Figures disagreed: 384 counters against 264 that exist, 4,752
        enabled flip-flops against 4,814.

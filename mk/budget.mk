@@ -11,3 +11,15 @@ budget: $(NETLIST) scripts/unit_budget.py scripts/cell_count.py
 	$(PYTHON) scripts/unit_budget.py --netlist $(NETLIST) --lib $(CELL_LIB_TYPICAL) \
 	  --power $(POWER_TABLE) > $(FLOW)/reports/unit_budget.rpt
 	cat $(FLOW)/reports/unit_budget.rpt
+
+# Slack of every clock gate's enable pin on the final layout: setup at the slow corner, hold at
+# the fast one, each in a session of its own.
+.PHONY: gate-slack
+
+gate-slack: $(FINAL).def $(FINAL).spef scripts/gate_enable_slack.tcl
+	mkdir -p $(FLOW)/reports
+	for corner in slow fast; do \
+	  CORNER=$$corner LAYOUT_DEF=$(FINAL).def LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SPEF=$(FINAL).spef \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/gate_enable_slack.tcl; \
+	done > $(FLOW)/reports/gate_slack.rpt
+	grep -E '^(GATES|SLACK|UNTIMED)' $(FLOW)/reports/gate_slack.rpt

@@ -242,6 +242,17 @@ checks' own counts in the records.
      - 0 (sign-off: 0 of the main rules)
      - 1,284,668
      - `release 1.0.1 <release_1_0_1.rst>`_
+   * - 22
+     - RTL of d48eccd: register bank gating and sized tally counters, 51,082 cells
+     - GDS with fill; sign-off checks in parts (rtl stopped on the packer's lookahead, fixed in
+       3115e92)
+     - +0.623
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,204,047
+     - `register bank gating <register_gating.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
