@@ -446,15 +446,20 @@ def check_chains(design, cells, settings, report):
         if not master.startswith("sg13g2_and2"):
             return False
         outputs = followers(net_of.get((inst, "X")))
-        return any(i == "PIN" and p.startswith("scan_out") for i, p in outputs)
+        return any(i == "PIN" and p.startswith("scan_out") for i, p, _ in outputs)
 
-    def followers(net):
+    # Timing repair may hang a scan input behind a functional inverter and an inverter of its
+    # own, so inverters are passed too, up to four deep, and the polarity is kept.
+    def followers(net, inverted=False, depth=0):
         found = []
         for inst, pin in loads.get(net, []):
+            master = components.get(inst, {}).get("master", "") if inst != "PIN" else ""
             if inst != "PIN" and (is_buffer(inst) or (pin == "A" and gates_scan_out(inst))):
-                found += followers(net_of.get((inst, "X")))
+                found += followers(net_of.get((inst, "X")), inverted, depth)
+            elif master.startswith("sg13g2_inv") and depth < 4:
+                found += followers(net_of.get((inst, "Y")), not inverted, depth + 1)
             else:
-                found.append((inst, pin))
+                found.append((inst, pin, inverted))
         return found
 
     flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
@@ -470,11 +475,14 @@ def check_chains(design, cells, settings, report):
             continue
         net, chain, clock = start["net"], [], None
         while True:
-            nexts = [(i, p) for i, p in followers(net) if p == "SCD" or (i == "PIN" and p.startswith("scan_out"))]
+            nexts = [(i, p, inverted) for i, p, inverted in followers(net)
+                     if p == "SCD" or (i == "PIN" and p.startswith("scan_out"))]
             if len(nexts) != 1:
                 problems.append(f"chain {index} forks or stops after {len(chain)} flops")
                 break
-            inst, pin = nexts[0]
+            inst, pin, inverted = nexts[0]
+            if inverted:
+                problems.append(f"chain {index} inverts before {inst} {pin}")
             if inst == "PIN":
                 if pin != f"scan_out[{index}]":
                     problems.append(f"chain {index} ends at {pin}")
