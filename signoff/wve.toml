@@ -72,3 +72,10 @@ max = 1220000
 [[goal]]
 figure = "power_mw"
 max = 74
+
+# Checkers bound into the design behind the locked testbench: gated clock edges, the tally's
+# counters against a shadow count, and the packer's state at reset release.
+[[extra_bench]]
+top = "wve_extra_tb"
+files = ["tests/extra/wve_gate_edge_check.sv", "tests/extra/wve_tally_check.sv", "tests/extra/wve_pack_reset_check.sv", "tests/extra/wve_extra_tb.sv", "tb/wve_tb.sv"]
+plusargs = ["+test=clk_reset:early_start"]
