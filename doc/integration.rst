@@ -136,20 +136,20 @@ and the drop inside the block add, so we share the limit between them:
      - 0.5%
      - 6 mV
    * - block, measured on VDD, the worse rail
-     - 0.074%
-     - 0.89 mV
+     - 0.076%
+     - 0.91 mV
    * - block, measured on VSS
-     - 0.052%
-     - 0.62 mV
+     - 0.049%
+     - 0.59 mV
    * - chip, from its supply to the block's TopMetal1 pins
      - 2.5%
      - 30 mV
 
 The measured drop is the sign-off command's ir check, at the workload's
 power at the typical corner, with the supply held at every TopMetal1 pin
-shape. Whole sign-off run 20 gave 0.892 mV (0.074%) on VDD and 0.618 mV
-(0.052%) on VSS. On run 18's layout the worst VDD point was at the clk root
-buffer.
+shape. Whole sign-off run 23 (release 1.1) gave 0.906 mV (0.076%) on VDD
+and 0.586 mV (0.049%) on VSS, both worst at the clk root buffer; run 20 gave
+0.892 mV and 0.618 mV.
 
 The block keeps 0.5% although it uses less than a sixth of that. The
 measured figure holds every strap at the supply over its whole length, so
@@ -251,7 +251,7 @@ Measured figures
 ================
 
 ``make handoff`` writes the two figures that the requirements ask for into
-wve_figures.txt beside the views. These are run 20's:
+wve_figures.txt beside the views. These are run 23's (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -279,33 +279,33 @@ timing, so it shows the logic in gates, not the delays.
      - clock pins
    * - clk
      - slow
-     - 2.033
-     - 1.028
-     - 11,162
+     - 2.157
+     - 1.263
+     - 10,700
    * - clk
      - typical
-     - 1.366
-     - 0.702
-     - 11,162
+     - 1.471
+     - 0.864
+     - 10,700
    * - clk
      - fast
-     - 0.988
-     - 0.515
-     - 11,162
+     - 1.069
+     - 0.633
+     - 10,700
    * - axil_clk
      - slow
-     - 1.953
-     - 1.726
+     - 2.028
+     - 1.788
      - 231
    * - axil_clk
      - typical
-     - 1.234
-     - 1.083
+     - 1.278
+     - 1.114
      - 231
    * - axil_clk
      - fast
-     - 0.846
-     - 0.735
+     - 0.877
+     - 0.754
      - 231
 
 Arrivals are at the register and SRAM clock pins, from the clock port, on
@@ -472,7 +472,7 @@ a fill rule.
 ``make density`` is the fill stage's report to the chip, not a sign-off
 check: the kit's density rules are the die's, and the chip judges them with
 its own TopMetal2. The report gives the density of each layer of the filled
-GDS against the kit's figures. Run 20's filled GDS, by layer (windows of
+GDS against the kit's figures. Run 23's filled GDS (release 1.1), by layer (windows of
 800 um at a step of 400 um):
 
 .. list-table::
@@ -484,39 +484,39 @@ GDS against the kit's figures. Run 20's filled GDS, by layer (windows of
      - windows, lowest and highest
      - window limits
    * - Activ
-     - 35.36%
+     - 35.23%
      - 35 to 55%
-     - 30.70 to 39.24%
+     - 31.73 to 38.69%
      - 25 to 65%
    * - GatPoly
-     - 25.20%
+     - 25.50%
      - 15% at least
      -
      -
    * - Metal1
-     - 48.58%
+     - 49.09%
      - 35 to 60%
-     - 42.75 to 55.84%
+     - 43.59 to 58.29%
      - 25 to 75%
    * - Metal2
-     - 48.17%
+     - 49.25%
      - 35 to 60%
-     - 34.82 to 60.93%
+     - 36.15 to 65.60%
      - 25 to 75%
    * - Metal3
-     - 51.12%
+     - 52.00%
      - 35 to 60%
-     - 37.82 to 63.17%
+     - 39.92 to 67.29%
      - 25 to 75%
    * - Metal4
-     - 49.14%
+     - 49.38%
      - 35 to 60%
-     - 35.49 to 56.15%
+     - 37.60 to 58.20%
      - 25 to 75%
    * - Metal5
-     - 47.24%
+     - 47.18%
      - 35 to 60%
-     - 40.24 to 50.11%
+     - 40.20 to 49.99%
      - 25 to 75%
    * - TopMetal1
      - 28.81%
@@ -529,13 +529,14 @@ GDS against the kit's figures. Run 20's filled GDS, by layer (windows of
      -
      -
 
-Activ, the layer with the least margin, stands at 35.36% against the 35%
-global minimum, a margin of 0.36 points; the metals are 12 to 16 points
-above their minimum and 9 to 13 under their maximum. Before fill, on run
-20's layout, Metal1 to Metal5 stood at 4.2 to 24.9% globally (windows down
-to 0.8%), TopMetal1 at 7.3% and Activ at 31.1%.
+Activ, the layer with the least margin, stands at 35.23% against the 35%
+global minimum, a margin of 0.23 points (35.36% on release 1.0's layout);
+the metals are 12 to 17 points above their minimum and 8 to 13 under their
+maximum. Before fill, on run 23's layout, Metal1 to Metal5 stood at 4.2 to
+24.5% globally (windows down to 0.8%), TopMetal1 at 7.3% and Activ at
+31.0%.
 
-The kit's density rules ran on run 20's filled GDS, inside the sign-off's
+The kit's density rules ran on run 20's filled GDS (release 1.0), inside the sign-off's
 drc of that run and again with the extra rules (run record Closure and
 release 1.0). Every rule was met but TM2.c, the global TopMetal2 minimum of
 25%, which the block cannot meet because the requirements leave TopMetal2 to
@@ -607,12 +608,12 @@ Notes on the views:
   hand-off SDC holds the budgets as plain delays from the clock ports, one
   file for each mode and corner, and its first line names both. A file must
   be used only at its own corner, with that corner's timing model. Read at
-  the fast corner, a slow-corner file gives hold budgets about 0.95 ns
-  optimistic on clk and 1.0 ns on axil_clk.
+  the fast corner, a slow-corner file gives hold budgets about 0.98 ns
+  optimistic on clk and 1.03 ns on axil_clk (run 23).
 
 Each hand-off SDC is read in a session without the sign-off procedures and
 its port times are compared with the committed constraints at the same
-corner, on the final layout of run 20:
+corner, on the final layout of run 23:
 
 .. list-table::
    :header-rows: 1
@@ -624,11 +625,11 @@ corner, on the final layout of run 20:
    * - wve_func.sdc (slow)
      - 752
      - 203
-     - 0.000003
+     - 0.000001
    * - wve_func_fast.sdc
      - 752
      - 203
-     - 0.000002
+     - 0.000001
    * - wve_shift.sdc (slow)
      - 801
      - 235
@@ -639,8 +640,8 @@ corner, on the final layout of run 20:
      - 0.000002
 
 Every port of a clock group moves by the same amount from the slow to the
-fast file: input delays by -0.953 (min) and -1.073 ns (max) on clk and by
--0.995 and -1.114 ns on axil_clk, and output delays by the opposite amounts.
+fast file: input delays by -0.975 (min) and -1.097 ns (max) on clk and by
+-1.031 and -1.153 ns on axil_clk, and output delays by the opposite amounts.
 
 Timing models against flat timing
 ---------------------------------
@@ -650,7 +651,7 @@ and SPEF in the same corner, one corner a session. Setup and hold are
 counted from the clock edge at the port without uncertainty, and every
 figure is the mean over the group, with the largest single-port difference
 beside it. Differences are the model's figure minus the flat one. The
-tables are those that ``make handoff`` wrote for run 20:
+tables are those that ``make handoff`` wrote for run 23:
 
 .. list-table:: Timing model against flat timing, slow corner
    :header-rows: 1
@@ -665,85 +666,85 @@ tables are those that ``make handoff`` wrote for run 20:
    * - s_pix_* inputs
      - setup
      - 51
-     - 1.0976
-     - 1.0976
-     - 0.0000
+     - 1.3255
+     - 1.3255
      - -0.0000
+     - 0.0001
    * - s_pix_* inputs
      - hold
      - 51
-     - 1.2349
-     - 1.2349
+     - 1.3079
+     - 1.3079
      - 0.0000
      - 0.0000
    * - m_cs_tready
      - setup
      - 1
-     - 1.3697
-     - 1.3697
+     - 0.9984
+     - 0.9984
      - 0.0000
      - 0.0000
    * - m_cs_tready
      - hold
      - 1
-     - 1.1641
-     - 1.1641
-     - 0.0000
-     - 0.0000
+     - 1.2186
+     - 1.2186
+     - -0.0000
+     - -0.0000
    * - s_axil_* inputs
      - setup
      - 65
-     - 1.9402
-     - 1.9402
-     - 0.0000
-     - 0.0093
+     - 2.0347
+     - 2.0345
+     - 0.0002
+     - 0.0025
    * - s_axil_* inputs
      - hold
      - 65
-     - 1.2385
-     - 1.2385
+     - 1.3291
+     - 1.3291
      - 0.0000
-     - 0.0352
+     - -0.0000
    * - m_cs_* outputs
      - clock to output, max
      - 67
-     - 2.8858
-     - 2.8842
-     - 0.0016
-     - 0.0016
+     - 2.9036
+     - 2.9021
+     - 0.0015
+     - 0.0019
    * - m_cs_* outputs
      - clock to output, min
      - 67
-     - 2.2979
-     - 2.2980
+     - 2.3499
+     - 2.3500
      - -0.0001
      - -0.0016
    * - s_pix_tready
      - clock to output, max
      - 1
-     - 5.0035
-     - 4.9988
-     - 0.0047
-     - 0.0047
+     - 4.6493
+     - 4.6488
+     - 0.0005
+     - 0.0005
    * - s_pix_tready
      - clock to output, min
      - 1
-     - 3.2210
-     - 3.2211
+     - 3.3107
+     - 3.3107
      - -0.0001
      - -0.0001
    * - s_axil_* outputs
      - clock to output, max
      - 41
-     - 3.4015
-     - 3.3999
-     - 0.0017
-     - 0.0017
+     - 5.2757
+     - 5.2691
+     - 0.0066
+     - 0.0066
    * - s_axil_* outputs
      - clock to output, min
      - 41
-     - 2.2485
-     - 2.2486
+     - 2.3697
+     - 2.3698
      - -0.0001
      - -0.0001
 
@@ -760,85 +761,85 @@ tables are those that ``make handoff`` wrote for run 20:
    * - s_pix_* inputs
      - setup
      - 51
-     - 0.4743
-     - 0.4743
+     - 0.4769
+     - 0.4769
      - -0.0000
-     - -0.0000
+     - 0.0002
    * - s_pix_* inputs
      - hold
      - 51
-     - 0.6249
-     - 0.6249
-     - -0.0000
+     - 0.6859
+     - 0.6859
      - 0.0000
+     - -0.0000
    * - m_cs_tready
      - setup
      - 1
-     - 0.5072
-     - 0.5072
+     - 0.3349
+     - 0.3349
      - -0.0000
      - -0.0000
    * - m_cs_tready
      - hold
      - 1
-     - 0.5869
-     - 0.5869
+     - 0.6635
+     - 0.6635
      - 0.0000
      - 0.0000
    * - s_axil_* inputs
      - setup
      - 65
-     - 0.7412
-     - 0.7412
-     - 0.0000
-     - 0.0055
+     - 0.8034
+     - 0.8031
+     - 0.0003
+     - 0.0028
    * - s_axil_* inputs
      - hold
      - 65
-     - 0.5516
-     - 0.5516
+     - 0.5683
+     - 0.5683
      - -0.0000
-     - 0.0097
+     - 0.0000
    * - m_cs_* outputs
      - clock to output, max
      - 67
-     - 1.2984
-     - 1.2973
-     - 0.0012
+     - 1.3599
+     - 1.3589
+     - 0.0010
      - 0.0012
    * - m_cs_* outputs
      - clock to output, min
      - 67
-     - 1.0335
-     - 1.0336
-     - -0.0001
-     - -0.0001
+     - 1.1052
+     - 1.1053
+     - -0.0000
+     - -0.0008
    * - s_pix_tready
      - clock to output, max
      - 1
-     - 2.1990
-     - 2.1985
+     - 2.0696
+     - 2.0691
      - 0.0005
      - 0.0005
    * - s_pix_tready
      - clock to output, min
      - 1
-     - 1.4471
-     - 1.4471
+     - 1.4863
+     - 1.4863
      - -0.0001
      - -0.0001
    * - s_axil_* outputs
      - clock to output, max
      - 41
-     - 1.4324
-     - 1.4310
-     - 0.0014
-     - 0.0014
+     - 2.2060
+     - 2.2045
+     - 0.0015
+     - 0.0015
    * - s_axil_* outputs
      - clock to output, min
      - 41
-     - 0.9620
-     - 0.9621
+     - 1.0121
+     - 1.0122
      - -0.0001
      - -0.0001
 
@@ -846,10 +847,11 @@ The check allows a model to be at most 0.002 ns more optimistic than flat
 timing, the rounding of its tables, because optimism is what would hide a
 failure at the chip. It allows up to 0.100 ns of pessimism. The outputs'
 pessimism comes from interpolation, since the 10 fF load lies between the
-tables' 3.4 and 39 fF points. The AXI4-Lite inputs are up to 0.035 ns
-pessimistic on hold at the slow corner, where their decode paths
-reconverge. We have not found the cause in the model writer. A model of the
-wrong corner misses by hundreds of picoseconds.
+tables' 3.4 and 39 fF points. In run 23 the largest pessimism of any port
+is 0.007 ns, on the AXI4-Lite outputs' clock to output. In run 20 the
+AXI4-Lite inputs were up to 0.035 ns pessimistic on hold at the slow corner,
+where their decode paths reconverge; we did not find the cause in the model
+writer. A model of the wrong corner misses by hundreds of picoseconds.
 
 The models leave out these arcs:
 

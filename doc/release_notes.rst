@@ -2,6 +2,87 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is the hard macro of Mandala-WVE built from commit b71ca24, and it is signed off.
+Run 23 built it from a clean checkout of that commit with an empty build folder:
+``make signoff SIGNOFF_FLAGS=--record``, then ``signoff run signoff/wve.toml --release`` on
+the same build, then ``make handoff``.
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record (47.8 minutes)
+    SIGNOFF PASS wve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-check scan_shift, xcheck, floorplan, insertion, reset_reach: PASS
+
+    signoff run signoff/wve.toml --release (40.4 minutes)
+    SIGNOFF PASS wve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    make handoff (1.5 minutes)
+    hand-off views: PASS
+
+What changed
+------------
+
+- Every register bank of four or more flip-flops that loads under a condition is clocked
+  through a gate of its own (wve_clock_gate, with scan_en as test enable) and has lost its hold
+  multiplexer: 248 gates on 5,581 flip-flops. Banks that drive ports or SRAM pins, and the
+  register file, keep their multiplexers (block specification, section Register bank gating).
+- The tally's counters are sized to their band's groups in a precinct, 4 to 8 bits, with an
+  assertion against wrapping.
+- The synthesized netlist is proved equal, register by register with the gates read as
+  enables, to the netlist of the RTL before gating (``make equivalence-baseline``).
+- The ports, registers, codestream and timing budgets are unchanged, and so are the outline,
+  the pins and the power grid. The views keep their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1 (run 21)
+     - release 1.1 (run 23)
+   * - synthesized cells
+     - 61,752
+     - 51,082
+   * - placed cells
+     - 73,225
+     - 63,776
+   * - cell area (um2)
+     - 1,284,668
+     - 1,203,038
+   * - power on the workload, typical corner (mW)
+     - 86.4
+     - 58.9
+   * - setup, func slow / hold, func fast (ns)
+     - +0.285 / +0.119
+     - +0.368 / +0.112
+   * - clock insertion, slow, clk / axil_clk (ns)
+     - 2.033 / 1.953
+     - 2.157 / 2.028
+
+Known limitations
+-----------------
+
+- The SRAMs cannot be tested from the chip (integration notes, section SRAM test).
+- A line paced at the pixel rate is held off for up to about 165 cycles (interface
+  specification, section Line pacing).
+- The timing models describe functional mode only.
+- Four mutants survive the locked testbench (run record Release 1.1). An extra testbench
+  added after this release kills them on the RTL; the sign-off's flattened mutants run sees
+  one of those kills. The equivalence check of the placed netlist runs with
+  ``golden_x: dont_care``.
+- scan_en is timed in no mode, and no capture mode with scan_en low and test_mode high is
+  constrained. The four unit gates of release 1.0 shared this.
+
+What was not run
+----------------
+
+- The kit's extra DRC rules did not run on this GDS; they ran on release 1.0's with 0
+  markers. Magic's full DRC rules were not run.
+- The chip's router was not run on the abstract, and no chip was built around the block.
+- The stricter antenna check on nets that cross the block's edge was not run.
+
 Release 1.0.1
 =============
 

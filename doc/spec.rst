@@ -877,6 +877,10 @@ twice the requirements' estimate of 31,000 cells. The largest excesses are
 the allocator's size unit, the band buffers of the grouping unit (about
 1,600 bits with load enables) and the packer's twelve-entry lookahead.
 
+Register bank gating (section Register bank gating) took synthesis from
+61,752 to 51,082 cells and 10,923 flip-flops (run record Register bank
+gating), in the same outline.
+
 The outline follows from 46% utilization (standard-cell area plus SRAM area
 over the core) at an aspect of 1.3 to 1:
 

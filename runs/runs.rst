@@ -253,6 +253,18 @@ checks' own counts in the records.
      - 0
      - 1,204,047
      - `register bank gating <register_gating.rst>`_
+   * - 23
+     - RTL of 3115e92 (packed lookahead entries), 51,082 cells; ``make signoff`` with
+       ``--record`` and ``--release`` from a clean checkout of b71ca24
+     - whole sign-off, SIGNOFF PASS with goals 6 of 6, release run SIGNOFF PASS; own checks
+       and hand-off check pass
+     - +0.368
+     - 0.00
+     - +0.112
+     - 0
+     - 0 (sign-off: 0 of the main rules)
+     - 1,203,038
+     - `release 1.1 <release_1_1.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
