@@ -3,7 +3,7 @@ Mandala-WVE interface specification
 ===============================
 
 The block has a pixel input, a codestream output, a configuration port and
-scan. This document gives what is seen at these ports and in the registers,
+scan. A self-test of its eight SRAMs runs through the configuration port. This document gives what is seen at these ports and in the registers,
 fully enough to build a testbench from. The coding itself is in the block
 specification (doc/spec.rst).
 
@@ -281,6 +281,31 @@ ignored. Bits not listed read as 0 and are ignored on write.
      - 0
      - worst allocator decision time in cycles since reset or the last
        write, saturating at 63
+   * - 0x020
+     - BIST_CTRL
+     - WO
+     - 0 START
+     - 0
+     - writing 1 starts the SRAM self-test; reads 0
+   * - 0x024
+     - BIST_STATUS
+     - RO
+     - 0 BUSY, 1 DONE, 2 FAIL, 3 REFUSED, 6:4 FIRST_SRAM
+     - 0
+     - self-test state and result (section Memory self-test)
+   * - 0x028
+     - BIST_FAIL
+     - RO
+     - 7:0
+     - 0
+     - one fail bit for each SRAM, V0 to V3 in bits 0 to 3 and P0 to P3 in
+       bits 4 to 7
+   * - 0x02C
+     - BIST_ADDRESS
+     - RO
+     - 9:0
+     - 0
+     - SRAM word address of the first failure
    * - 0x100 + 4b
      - GAIN[b]
      - RW
@@ -335,8 +360,64 @@ Where requests meet
   returns the cleared value. An error event at that clk edge keeps its bit
   set, and a decision at that edge leaves DECISION_MAX at that decision's
   time.
-- ERROR, DECISION_MAX and STATUS are held in the clk domain and read through
-  the synchronous path, so an event of one clk cycle is never lost.
+- ERROR, DECISION_MAX, STATUS and the BIST status registers are held in the
+  clk domain and read through the synchronous path, so an event of one clk
+  cycle is never lost.
+
+Memory self-test
+================
+
+The self-test writes and reads every word of the eight SRAMs (V0 to V3 of the
+vertical lifting, P0 to P3 of the precinct buffer, named as in the block
+specification, section Floorplan) with the March C- algorithm, once with a
+solid data background and once with alternating bits. The eight SRAMs are
+tested together. The test destroys their contents, which the encoder never
+reads before it has written them in a frame.
+
+A write of 1 to BIST_CTRL.START acts at the clk edge after the axil_clk edge
+that takes the write. If CTRL.ENABLE is 0, STATUS.FRAME_BUSY is 0 and no test
+runs, the start is accepted: BIST_STATUS.DONE, FAIL, REFUSED and FIRST_SRAM,
+BIST_FAIL and BIST_ADDRESS are cleared and BUSY is set at that edge. BUSY
+stays high for 20,490 clk cycles (184.0 us at 111.375 MHz). At the edge that
+ends the test BUSY falls and DONE rises.
+
+While the test runs, a word that reads back wrong sets the SRAM's bit in
+BIST_FAIL and sets FAIL. The first such word also sets FIRST_SRAM (0 to 7, the
+bit number in BIST_FAIL) and BIST_ADDRESS. If several SRAMs fail on the same
+word, FIRST_SRAM gives the lowest number. The fail bits can be read while the
+test runs, and a test that fails still runs to its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BIST_STATUS
+     - meaning
+   * - BUSY
+     - a test runs
+   * - DONE
+     - the last accepted test ran to its end
+   * - FAIL
+     - some SRAM failed in the last accepted test
+   * - REFUSED
+     - the last start was refused; cleared by an accepted start
+   * - FIRST_SRAM
+     - SRAM of the first failure, valid while FAIL is 1
+
+Where the test and coding meet
+------------------------------
+
+- A start while CTRL.ENABLE is 1, while STATUS.FRAME_BUSY is 1 or while a
+  test runs is refused. REFUSED is set and nothing else changes: a frame in
+  progress is coded to its end, a running test goes on, and the results of
+  the last test are kept.
+- While a test runs no frame starts. A beat with s_pix_tuser high is dropped
+  as in the idle state with CTRL.ENABLE at 0 (s_pix_tready stays high and no
+  error is set).
+- A write to CTRL during a test is stored as usual. ENABLE then takes effect
+  at the first start of frame after BUSY has fallen.
+- The first frame after a test is coded exactly as after a reset. Nothing
+  that the test leaves in the SRAMs or their read registers reaches the
+  codestream.
 
 Resets
 ======
@@ -366,12 +447,29 @@ DECISION_MAX that was offered when axil_rst_n fell may still clear it,
 without a response. At the second axil_clk edge after axil_rst_n rises the
 port takes transfers again.
 
+rst_n low during a test: the test stops when the clk domain enters reset,
+and BIST_STATUS, BIST_FAIL and BIST_ADDRESS are cleared. A read taken at the
+first axil_clk edge after the clk domain has left reset returns 0 from all
+three, and a start taken then is accepted under the rules above. The SRAM
+words that the test had reached hold test patterns, which the next frame
+overwrites before it reads them.
+
+axil_rst_n low during a test: the test goes on to its end, and its status is
+kept. CTRL.ENABLE returns to 0. A read taken at the first axil_clk edge at
+which the port takes transfers again returns the test's state at that edge
+(BUSY still 1 if the test has not ended). A start written before axil_rst_n
+fell and already taken by the port acts, or is refused, as usual.
+
 No port takes a transfer while the logic behind it is in reset.
 
 Scan
 ====
 
-In shift mode (scan_en and test_mode high, both clocks at 25 MHz) the 16
-chains shift from scan_in to scan_out, each within one clock domain. The
+In shift mode (test_mode high, both clocks at 25 MHz) the 16 chains shift
+from scan_in to scan_out while scan_en is high, each within one clock
+domain, and capture through the functional logic while scan_en is low. The
 chains are stitched in the layout. test_mode holds the reset synchronizers
-transparent, so the resets are controlled from their ports.
+transparent, so the resets are controlled from their ports, and it holds
+every SRAM on its functional port (A_BIST_EN and A_BIST_MEN low). scan_en is
+a timed input in shift mode, with the same budget as the other inputs of the
+clk domain (0 to 10 ns after the clock edge at the block's registers).

@@ -310,7 +310,11 @@ Units
    * - wve_regs
      - AXI4-Lite slave, configuration registers, configuration copy, status
    * - wve_sram
-     - one SRAM with its read-data register
+     - one SRAM with its read-data register, its self-test command registers
+       and compare
+   * - wve_mbist
+     - memory self-test controller: March C- sequence, fail bits, first
+       failure
    * - wve_clock_gate
      - wrapper of sg13g2_slgcp_1
    * - wve_reset_sync
@@ -405,6 +409,115 @@ up to 61 bits a cycle (flag, 12 bits of unary count, 44 magnitude bits,
 four signs) and emits
 one 64-bit word a cycle. Padding words follow at one a cycle.
 
+Memory self-test
+----------------
+
+wve_mbist tests the eight SRAMs through their BIST ports (A_BIST_*), all
+eight with the same command stream, and wve_sram compares each read at the
+SRAM's own read-data register. The registers and the rules where the test
+meets coding are in the interface specification, section Memory self-test.
+
+The algorithm is March C-, run upward where the order is free::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+It runs twice over the 1,024 words, first with a solid background (0 is
+0x0000...0000 and 1 is 0xFFFF...FFFF), then with alternating bits (0 is
+0xAAAA...AAAA and 1 is 0x5555...5555). Each pass takes 10 x 1,024 = 10,240
+accesses. The test then detects these faults in every SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - detected
+     - by
+   * - stuck-at 0 and 1
+     - every cell
+     - each cell is read at 0 (elements 2 and 4) and at 1 (elements 3 and 5)
+   * - transition, rising and falling
+     - every cell
+     - 0 to 1 written in elements 2 and 4 and read in 3 and 5; 1 to 0
+       written in 3 and 5 and read in 4 and 6
+   * - address decoder (no cell, no address, several cells, several
+       addresses)
+     - every address
+     - the read-then-write elements in both address orders
+   * - inversion, idempotent and state coupling between words
+     - any two words, so also the physically adjacent cells of neighbouring
+       words and rows
+     - March C-, unlinked faults
+   * - state coupling between adjacent bits of one word
+     - every pair of adjacent bits
+     - the solid background puts each pair in 00 and 11 and the alternating
+       one in 01 and 10, and every state is read back
+
+Not detected: coupling inside one word that needs the aggressor bit to
+change while the victim holds, since every write sets the whole word
+(A_BIST_BM is tied high); linked faults; retention faults; and faults of the
+functional port's input pins and the macro's port multiplexer, which the
+BIST port bypasses. Frames exercise the functional port.
+
+The datasheet's column multiplexer of two puts bit i of words 2k and 2k+1
+side by side, so cells that are adjacent in a row belong to different words
+and fall under the coupling between words.
+
+Self-test pipeline
+~~~~~~~~~~~~~~~~~~
+
+The command crosses the die once, into registers next to each SRAM, and each
+SRAM's compare result comes back as one flag. With the command registered in
+wve_mbist at clk edge 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - step
+   * - 0
+     - wve_mbist
+     - command: BIST enable, memory enable, write, read, address, even and
+       odd data bit
+   * - 1
+     - wve_sram
+     - command registered beside the SRAM, driving A_BIST_*
+   * - 2
+     - SRAM
+     - access
+   * - 3
+     - wve_sram
+     - read-data register takes A_DOUT
+   * - 4
+     - wve_sram
+     - 64-bit compare with the expected even and odd bits after a read,
+       registered as the SRAM's mismatch flag
+   * - 5
+     - wve_mbist
+     - eight mismatch flags registered; fail bits and first failure, with the
+       address delayed five edges
+
+A_BIST_DIN takes its even bits from one register and its odd bits from
+another, and A_BIST_BM is tied high, so each SRAM needs 16 command
+registers. A_BIST_CLK is on the same clock net as A_CLK, ungated, and both
+are sinks of the clock tree. Neither the command registers nor the compare
+are gated, since they drive SRAM pins (section Register bank gating).
+
+A test takes 20,490 cycles: 2 with A_BIST_EN high and no access, 20,480
+accesses, 2 more with A_BIST_EN high and no access, and 6 with A_BIST_EN low
+while the last compare results come back. The datasheet allows no access in
+the cycle before and after A_BIST_EN changes. The idle cycles at each end
+give that on the BIST port, and the functional port is idle because a test
+starts only with no frame busy and no frame starts while it runs. wve
+passes CTRL.ENABLE to wve_color as 0 while the test runs.
+
+Every self-test register resets to 0 from the synchronized clk reset, so
+A_BIST_EN and A_BIST_MEN are low in reset. A_BIST_EN and A_BIST_MEN pass an
+AND gate with the inverse of test_mode, so neither shift nor capture can move
+an SRAM to its BIST port. An rst_n during a test drops A_BIST_EN in the
+cycle after an access, against the datasheet's rule. That can corrupt only
+the word accessed, and the encoder writes every word before it reads it.
+
 Unit interfaces
 ---------------
 
@@ -466,6 +579,19 @@ All inner ports are synchronous to clk. A pulse lasts one cycle.
      - units
      - cfg_enable (live), cfg_height[10:0], cfg_budget[8:0],
        cfg_gain[23:0][2:0], cfg_priority[23:0][4:0] (frame copy)
+   * - regs
+     - mbist
+     - bist_start (one axil_clk cycle, acted on at its first clk edge),
+       cfg_enable
+   * - mbist
+     - regs
+     - bist_busy, bist_done, bist_fail, bist_refused, bist_fail_bits[7:0],
+       bist_first_sram[2:0], bist_first_address[9:0]
+   * - mbist
+     - eight wve_sram
+     - bist command (bist_command_t: enable, memory_enable, write, read,
+       address[9:0], data_even, data_odd); each wve_sram returns its
+       bist_mismatch
 
 Clocks, resets and modes
 ========================
@@ -526,11 +652,15 @@ ungated clock and are idle with A_MEN low.
      - 0
    * - shift
      - both 25 MHz
-     - 1
+     - timed input: 1 shifts, 0 captures
      - 1
 
 Every flip-flop is on a scan chain: 16 chains, each within one clock domain.
-test_mode bypasses the reset synchronizers.
+test_mode bypasses the reset synchronizers and holds the SRAMs on their
+functional port. In shift mode scan_en is an input with the shift port
+budget, so that mode times the shift paths, the capture paths at 25 MHz and
+the scan-enable network from the port to every scan flip-flop and clock
+gate.
 
 Register bank gating
 --------------------
@@ -752,6 +882,18 @@ those bars run east to west, parallel to Metal5, so the TopMetal1 pitch is
 set so that a VDD strap lies over the short VDD bars of each turned SRAM and
 connects to them by via stacks. TopMetal2 is left to the chip.
 
+Spare cells
+-----------
+
+Groups of spare cells, gates and flip-flops, are spread over the standard-cell
+area for metal-only changes. Each group's place is found in the placed
+database as the free row space nearest a point of a regular grid, before
+legalization. Every input is tied through a tie cell (a flip-flop's clock
+low and its reset high), the outputs are open, and the cells are kept from
+repair, the clock tree and scan. A change connects a spare on Metal2 to
+Metal5 and cuts its tie connection. The count, mix and area are in the
+integration notes, section Spare cells.
+
 Budgets
 =======
 
@@ -804,6 +946,38 @@ those beats. To avoid that in the block, precinct k+1 would have to start
 while Cb of precinct k is still being read, which takes a fifth
 precinct-buffer bank (one more SRAM) or a line FIFO before the vertical
 lifting.
+
+Self-test bus
+-------------
+
+The self-test command leaves wve_mbist at one clk edge and is registered
+beside each SRAM at the next, so each of its 16 nets has a whole cycle to
+cross the die. wve_mbist is placed by its connections, near the middle of
+the core, and the farthest SRAM pins lie about 1.6 mm away in x and 1.2 mm in
+y, so a branch is at most about 3 mm of buffered wire. At the slow corner
+that is about 2 ns of a path budget of::
+
+    8.979 - 0.27 - 0.35 (clock-to-Q) - 0.35 (setup) = 8.0 ns
+
+Each mismatch flag has the same budget on its way back. Inside wve_sram the
+command registers drive the A_BIST_* pins directly, so these inputs have the
+SRAM input hold budget below, and each data register drives 32 pins of
+A_BIST_DIN through a buffer tree, which adds delay to its hold.
+
+Self-test power
+---------------
+
+The macro's typical Liberty gives 110.9 pJ for a write and 91.8 pJ for a
+read on A_BIST_CLK. March C- has as many writes as reads, so an SRAM under
+test takes about 101 pJ x 111.375 MHz = 11.3 mW, and eight take 90 mW. With
+the clock tree and the ungated registers (about 12 mW on the workload in run
+23) the block takes about 100 mW during the test, against 58.9 mW on the
+workload, and for 184 us. Static drop on the workload was 0.076% of VDD in
+run 23. It scales with the current, and the SRAMs sit near the die's edges
+where the grid is fed, so the test should drop about 0.13% of VDD, within the
+block's share of 0.5% of the 3% limit (integration notes, section IR drop).
+The figure measured on the final netlist is in the integration notes,
+section SRAM test.
 
 Clock insertion
 ---------------
