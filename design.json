@@ -21,6 +21,7 @@
     "rtl/wve_pack_field.sv",
     "rtl/wve_pack_shifter.sv",
     "rtl/wve_pack.sv",
+    "rtl/wve_mbist.sv",
     "rtl/wve_regs.sv",
     "rtl/wve.sv",
     "rtl/wve_alloc_refine.sv",

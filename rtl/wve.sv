@@ -147,6 +147,18 @@ module wve
   logic [BANDS-1:0][GAIN_BITS-1:0]                  cfg_gain;
   logic [BANDS-1:0][PRIORITY_BITS-1:0]              cfg_priority;
 
+  logic                                             bist_start;
+  logic                                             bist_busy;
+  logic                                             bist_done;
+  logic                                             bist_fail;
+  logic                                             bist_refused;
+  logic [SRAMS-1:0]                                 bist_fail_bits;
+  logic [2:0]                                       bist_first_sram;
+  logic [9:0]                                       bist_first_address;
+  bist_command_t                                    bist_command;
+  logic [SRAMS-1:0]                                 bist_mismatch;
+  logic                                             frame_enable;
+
   // CLOCK GATES
   // cfg_load comes in the cycle before frame_busy rises, and the grouping unit
   // and the packer must see it, so it opens the frame's gates as well.
@@ -189,6 +201,9 @@ module wve
   );
 
   // INPUT SIDE
+  // No frame starts while the self-test holds the SRAMs.
+  assign frame_enable = cfg_enable && !bist_busy;
+
   wve_color u_color (
     .clk               (clk),
     .rst_n             (clk_sync_rst_n),
@@ -198,7 +213,7 @@ module wve
     .s_pix_tready      (pix_ready),
     .s_pix_tuser       (s_pix_tuser),
     .s_pix_tlast       (s_pix_tlast),
-    .cfg_enable        (cfg_enable),
+    .cfg_enable        (frame_enable),
     .cfg_height        (cfg_height),
     .cfg_load          (cfg_load),
     .cfg_cut           (cfg_cut),
@@ -219,6 +234,7 @@ module wve
     .clk       (lift_clk),
     .sram_clk  (clk),
     .rst_n     (clk_sync_rst_n),
+    .test_mode (test_mode),
     .pix_valid (pix_valid),
     .pix_flush (pix_flush),
     .pix_beat  (pix_beat),
@@ -228,7 +244,9 @@ module wve
     .vl_first  (vl_first),
     .vl_last   (vl_last),
     .vl_low    (vl_low),
-    .vl_high   (vl_high)
+    .vl_high   (vl_high),
+    .bist      (bist_command),
+    .bist_mismatch(bist_mismatch[3:0])
   );
 
   // MIDDLE
@@ -268,6 +286,7 @@ module wve
   wve_pbuf u_pbuf (
     .clk      (clk),
     .rst_n    (clk_sync_rst_n),
+    .test_mode(test_mode),
     .wr_valid (wr_valid),
     .wr_bank  (wr_bank),
     .wr_addr  (wr_addr),
@@ -275,7 +294,9 @@ module wve
     .rd_valid (rd_valid),
     .rd_bank  (rd_bank),
     .rd_addr  (rd_addr),
-    .rd_data  (rd_data)
+    .rd_data  (rd_data),
+    .bist     (bist_command),
+    .bist_mismatch(bist_mismatch[7:4])
   );
 
   // RATE CONTROL
@@ -372,11 +393,37 @@ module wve
     .err_start_of_frame(err_start_of_frame),
     .decision_valid    (decision_valid),
     .decision_cycles   (decision_cycles),
+    .bist_busy         (bist_busy),
+    .bist_done         (bist_done),
+    .bist_fail         (bist_fail),
+    .bist_refused      (bist_refused),
+    .bist_fail_bits    (bist_fail_bits),
+    .bist_first_sram   (bist_first_sram),
+    .bist_first_address(bist_first_address),
+    .bist_start        (bist_start),
     .cfg_enable        (cfg_enable),
     .cfg_height        (cfg_height),
     .cfg_budget        (cfg_budget),
     .cfg_gain          (cfg_gain),
     .cfg_priority      (cfg_priority)
+  );
+
+  // SELF-TEST
+  wve_mbist u_mbist (
+    .clk          (clk),
+    .rst_n        (clk_sync_rst_n),
+    .start        (bist_start),
+    .cfg_enable   (cfg_enable),
+    .frame_busy   (frame_busy),
+    .busy         (bist_busy),
+    .done         (bist_done),
+    .fail         (bist_fail),
+    .refused      (bist_refused),
+    .fail_bits    (bist_fail_bits),
+    .first_sram   (bist_first_sram),
+    .first_address(bist_first_address),
+    .command      (bist_command),
+    .mismatch     (bist_mismatch)
   );
 
   // SCAN

@@ -4,6 +4,7 @@ module wve_pbuf
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
 
   // WRITE PORTS, ONE A COMPONENT
   input  logic [COMPONENTS-1:0]                 wr_valid,
@@ -15,7 +16,11 @@ module wve_pbuf
   input  logic                                  rd_valid,
   input  logic [1:0]                            rd_bank,
   input  logic [9:0]                            rd_addr,
-  output logic [GROUP_BITS-1:0]                 rd_data   // two cycles after rd_valid
+  output logic [GROUP_BITS-1:0]                 rd_data,  // two cycles after rd_valid
+
+  // SELF-TEST
+  input  bist_command_t                         bist,
+  output logic [3:0]                            bist_mismatch
 );
 
   localparam int BANKS = 4;
@@ -56,38 +61,54 @@ module wve_pbuf
   // BANKS
   wve_sram u_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
     .write_data (bank_write_data[0]),
-    .read_data  (bank_read_data[0])
+    .read_data  (bank_read_data[0]),
+    .bist       (bist),
+    .bist_mismatch(bist_mismatch[0])
   );
 
   wve_sram u_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
     .write_data (bank_write_data[1]),
-    .read_data  (bank_read_data[1])
+    .read_data  (bank_read_data[1]),
+    .bist       (bist),
+    .bist_mismatch(bist_mismatch[1])
   );
 
   wve_sram u_bank2 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
     .write_data (bank_write_data[2]),
-    .read_data  (bank_read_data[2])
+    .read_data  (bank_read_data[2]),
+    .bist       (bist),
+    .bist_mismatch(bist_mismatch[2])
   );
 
   wve_sram u_bank3 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
     .write_data (bank_write_data[3]),
-    .read_data  (bank_read_data[3])
+    .read_data  (bank_read_data[3]),
+    .bist       (bist),
+    .bist_mismatch(bist_mismatch[3])
   );
 
   // READ BANK SELECT

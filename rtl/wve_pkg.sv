@@ -27,6 +27,19 @@ package wve_pkg;
   localparam int BUDGET_MAX = 360;
   localparam int DEADLINE_CYCLES = 32;
 
+  // SELF-TEST
+  localparam int SRAMS = 8;
+
+  typedef struct packed {
+    logic       enable;         // A_BIST_EN
+    logic       memory_enable;  // A_BIST_MEN
+    logic       write;
+    logic       read;
+    logic [9:0] address;
+    logic       data_even;
+    logic       data_odd;
+  } bist_command_t;
+
   // BAND LAYOUT
   function automatic int band_groups(input int band);
     case (band)

@@ -37,6 +37,14 @@ module wve_regs
   input  logic                                 err_start_of_frame,
   input  logic                                 decision_valid,
   input  logic [5:0]                           decision_cycles,
+  input  logic                                 bist_busy,
+  input  logic                                 bist_done,
+  input  logic                                 bist_fail,
+  input  logic                                 bist_refused,
+  input  logic [SRAMS-1:0]                     bist_fail_bits,
+  input  logic [2:0]                           bist_first_sram,
+  input  logic [9:0]                           bist_first_address,
+  output logic                                 bist_start,
   output logic                                 cfg_enable,
   output logic [10:0]                          cfg_height,
   output logic [BUDGET_BITS-1:0]               cfg_budget,
@@ -51,6 +59,10 @@ module wve_regs
   localparam logic [9:0] WORD_STATUS = 10'h003;
   localparam logic [9:0] WORD_ERROR = 10'h004;
   localparam logic [9:0] WORD_DECISION_MAX = 10'h005;
+  localparam logic [9:0] WORD_BIST_CTRL = 10'h008;     // 0x020
+  localparam logic [9:0] WORD_BIST_STATUS = 10'h009;
+  localparam logic [9:0] WORD_BIST_FAIL = 10'h00A;
+  localparam logic [9:0] WORD_BIST_ADDRESS = 10'h00B;
   localparam logic [9:0] WORD_GAIN = 10'h040;          // 0x100
   localparam logic [9:0] WORD_PRIORITY = 10'h080;      // 0x200
 
@@ -191,7 +203,7 @@ module wve_regs
     end
   end
 
-  // CLEAR REQUESTS
+  // CLEAR AND START REQUESTS
   // Each is high for one axil_clk cycle, which the clk side sees at two edges.
   // The clk side acts on the first alone, so an event in the second cycle is
   // kept. Writes are at least three axil_clk cycles apart, so a request always
@@ -203,15 +215,20 @@ module wve_regs
     if (!axil_rst_n) begin
       error_clear <= 2'b00;
       decision_clear <= 1'b0;
+      bist_start <= 1'b0;
     end else begin
       error_clear <= 2'b00;
       decision_clear <= 1'b0;
+      bist_start <= 1'b0;
       if (write_take && low_lane) begin
         if (write_word == WORD_ERROR) begin
           error_clear <= s_axil_wdata[1:0];
         end
         if (write_word == WORD_DECISION_MAX) begin
           decision_clear <= 1'b1;
+        end
+        if (write_word == WORD_BIST_CTRL) begin
+          bist_start <= s_axil_wdata[0];
         end
       end
     end
@@ -236,6 +253,9 @@ module wve_regs
       WORD_STATUS: read_value = {10'b0, frame_busy};
       WORD_ERROR: read_value = {9'b0, error_flags};
       WORD_DECISION_MAX: read_value = {5'b0, decision_max};
+      WORD_BIST_STATUS: read_value = {4'b0, bist_first_sram, bist_refused, bist_fail, bist_done, bist_busy};
+      WORD_BIST_FAIL: read_value = {3'b0, bist_fail_bits};
+      WORD_BIST_ADDRESS: read_value = {1'b0, bist_first_address};
       default: ;
     endcase
     for (int band = 0; band < BANDS; band++) begin

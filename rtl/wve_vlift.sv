@@ -5,6 +5,7 @@ module wve_vlift
   input  logic                 clk,        // gated, runs while a frame is busy
   input  logic                 sram_clk,   // ungated, for the SRAMs
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // FROM COLOR TRANSFORM
   input  logic                 pix_valid,
@@ -18,7 +19,11 @@ module wve_vlift
   output logic                 vl_first,
   output logic                 vl_last,
   output logic [1:0][2:0][9:0] vl_low,
-  output logic [1:0][2:0][9:0] vl_high
+  output logic [1:0][2:0][9:0] vl_high,
+
+  // SELF-TEST
+  input  bist_command_t        bist,
+  output logic [3:0]           bist_mismatch
 );
 
   localparam logic [9:0] LAST_BEAT = 10'(BEATS_PER_LINE - 1);
@@ -158,38 +163,54 @@ module wve_vlift
 
   wve_sram u_line0 (
     .clk       (sram_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
     .enable    (memory_enable[0]),
     .write     (memory_write[0]),
     .address   (memory_address[0]),
     .write_data(x_write_data),
-    .read_data (read_data[0])
+    .read_data (read_data[0]),
+    .bist      (bist),
+    .bist_mismatch(bist_mismatch[0])
   );
 
   wve_sram u_line1 (
     .clk       (sram_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
     .enable    (memory_enable[1]),
     .write     (memory_write[1]),
     .address   (memory_address[1]),
     .write_data(d_write_data),
-    .read_data (read_data[1])
+    .read_data (read_data[1]),
+    .bist      (bist),
+    .bist_mismatch(bist_mismatch[1])
   );
 
   wve_sram u_line2 (
     .clk       (sram_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
     .enable    (memory_enable[2]),
     .write     (memory_write[2]),
     .address   (memory_address[2]),
     .write_data(x_write_data),
-    .read_data (read_data[2])
+    .read_data (read_data[2]),
+    .bist      (bist),
+    .bist_mismatch(bist_mismatch[2])
   );
 
   wve_sram u_line3 (
     .clk       (sram_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
     .enable    (memory_enable[3]),
     .write     (memory_write[3]),
     .address   (memory_address[3]),
     .write_data(d_write_data),
-    .read_data (read_data[3])
+    .read_data (read_data[3]),
+    .bist      (bist),
+    .bist_mismatch(bist_mismatch[3])
   );
 
   // READ DATA SELECTS
