@@ -374,8 +374,8 @@ solid data background and once with alternating bits. The eight SRAMs are
 tested together. The test destroys their contents, which the encoder never
 reads before it has written them in a frame.
 
-A write of 1 to BIST_CTRL.START acts at the clk edge after the axil_clk edge
-that takes the write. If CTRL.ENABLE is 0, STATUS.FRAME_BUSY is 0 and no test
+A write of 1 to BIST_CTRL.START (with wstrb[0] high) acts at the clk edge
+after the axil_clk edge that takes the write. If CTRL.ENABLE is 0, STATUS.FRAME_BUSY is 0 and no test
 runs, the start is accepted: BIST_STATUS.DONE, FAIL, REFUSED and FIRST_SRAM,
 BIST_FAIL and BIST_ADDRESS are cleared and BUSY is set at that edge. BUSY
 stays high for 20,490 clk cycles (184.0 us at 111.375 MHz). At the edge that
@@ -403,8 +403,21 @@ test runs, and a test that fails still runs to its end.
    * - FIRST_SRAM
      - SRAM of the first failure, valid while FAIL is 1
 
+A test is run in this order:
+
+1. Write 0 to CTRL and wait for the response.
+2. Read STATUS until FRAME_BUSY is 0.
+3. Write 1 to BIST_CTRL and wait for the response.
+4. Read BIST_STATUS until BUSY is 0. If REFUSED is 1, a frame had started
+   at the edge of the CTRL write: go back to step 2. Otherwise DONE is 1 and
+   FAIL gives the result.
+
 Where the test and coding meet
 ------------------------------
+
+Every condition is judged on the values that the registers hold before the
+clk edge at which it acts, and a read returns the values held before its
+axil_clk edge.
 
 - A start while CTRL.ENABLE is 1, while STATUS.FRAME_BUSY is 1 or while a
   test runs is refused. REFUSED is set and nothing else changes: a frame in
@@ -415,6 +428,9 @@ Where the test and coding meet
   error is set).
 - A write to CTRL during a test is stored as usual. ENABLE then takes effect
   at the first start of frame after BUSY has fallen.
+- At the clk edge that ends a test, BUSY is still 1: a start acting there is
+  refused (with DONE set at that edge), and a start of frame taken there is
+  dropped. The first frame can start at the next edge.
 - The first frame after a test is coded exactly as after a reset. Nothing
   that the test leaves in the SRAMs or their read registers reaches the
   codestream.
@@ -454,11 +470,17 @@ three, and a start taken then is accepted under the rules above. The SRAM
 words that the test had reached hold test patterns, which the next frame
 overwrites before it reads them.
 
+A write of 1 to BIST_CTRL taken at an axil_clk edge before the clk edge at
+which the clk domain leaves reset is lost with an OKAY response: BIST_STATUS then
+shows neither BUSY nor REFUSED, so software reads BIST_STATUS after every
+start.
+
 axil_rst_n low during a test: the test goes on to its end, and its status is
 kept. CTRL.ENABLE returns to 0. A read taken at the first axil_clk edge at
-which the port takes transfers again returns the test's state at that edge
-(BUSY still 1 if the test has not ended). A start written before axil_rst_n
-fell and already taken by the port acts, or is refused, as usual.
+which the port takes transfers again returns the test's state before that
+edge (BUSY still 1 if the test has not ended). A write to BIST_CTRL that was
+offered when axil_rst_n fell may still start a test, or be refused, without
+a response, as a write to ERROR may still clear it.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -470,6 +492,9 @@ from scan_in to scan_out while scan_en is high, each within one clock
 domain, and capture through the functional logic while scan_en is low. The
 chains are stitched in the layout. test_mode holds the reset synchronizers
 transparent, so the resets are controlled from their ports, and it holds
-every SRAM on its functional port (A_BIST_EN and A_BIST_MEN low). scan_en is
-a timed input in shift mode, with the same budget as the other inputs of the
-clk domain (0 to 10 ns after the clock edge at the block's registers).
+every SRAM on its functional port (A_BIST_EN and A_BIST_MEN low). test_mode
+may change only while both resets are low. Both clocks run at 25 MHz with
+the same waveform. scan_en is a timed input in shift mode, with the budget of
+every input in that mode: it changes 0 to 10 ns after the mean clock arrival
+at the block's registers. While the chains shift, the SRAMs' functional
+enables come from scan flip-flops, so the SRAMs may be accessed at random.

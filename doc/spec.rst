@@ -458,9 +458,10 @@ change while the victim holds, since every write sets the whole word
 functional port's input pins and the macro's port multiplexer, which the
 BIST port bypasses. Frames exercise the functional port.
 
-The datasheet's column multiplexer of two puts bit i of words 2k and 2k+1
-side by side, so cells that are adjacent in a row belong to different words
-and fall under the coupling between words.
+The macro's netlist puts four words in a row, selected by A_ADDR[1:0], with
+the four columns of each data bit side by side. Cells that are adjacent in a
+row therefore belong to different words and fall under the coupling between
+words. Mirroring inside the layout was not checked.
 
 Self-test pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -499,7 +500,9 @@ wve_mbist at clk edge 0:
 
 A_BIST_DIN takes its even bits from one register and its odd bits from
 another, and A_BIST_BM is tied high, so each SRAM needs 16 command
-registers. A_BIST_CLK is on the same clock net as A_CLK, ungated, and both
+registers, 6 more that carry the read flag and the expected bits to the
+compare, and the mismatch flag. The address delay in wve_mbist matches the
+flag's latency exactly, so a read is reported at its own address. A_BIST_CLK is on the same clock net as A_CLK, ungated, and both
 are sinks of the clock tree. Neither the command registers nor the compare
 are gated, since they drive SRAM pins (section Register bank gating).
 
@@ -511,12 +514,19 @@ give that on the BIST port, and the functional port is idle because a test
 starts only with no frame busy and no frame starts while it runs. wve
 passes CTRL.ENABLE to wve_color as 0 while the test runs.
 
-Every self-test register resets to 0 from the synchronized clk reset, so
-A_BIST_EN and A_BIST_MEN are low in reset. A_BIST_EN and A_BIST_MEN pass an
-AND gate with the inverse of test_mode, so neither shift nor capture can move
-an SRAM to its BIST port. An rst_n during a test drops A_BIST_EN in the
-cycle after an access, against the datasheet's rule. That can corrupt only
-the word accessed, and the encoder writes every word before it reads it.
+Every self-test register resets to 0 from the synchronized clk reset through
+its flip-flop's reset pin, so A_BIST_EN and A_BIST_MEN are low in reset and
+the registers behind closed clock gates are reset as well. The A_BIST_EN
+register beside each SRAM takes the reset one edge later than the rest of
+the domain. A reset in mid-test then leaves the macro with A_BIST_EN high and
+no access for one cycle before A_BIST_EN falls, as the datasheet asks, while
+the functional port is held idle by the reset. A_BIST_EN and A_BIST_MEN pass
+an AND gate with the inverse of test_mode, so neither shift nor capture can
+move an SRAM to its BIST port. test_mode may change only while both resets
+are low.
+
+The kit's Liberty gives A_BIST_EN no timing arc. It changes only with two
+idle cycles on either side, so it needs none.
 
 Unit interfaces
 ---------------
@@ -960,9 +970,12 @@ that is about 2 ns of a path budget of::
     8.979 - 0.27 - 0.35 (clock-to-Q) - 0.35 (setup) = 8.0 ns
 
 Each mismatch flag has the same budget on its way back. Inside wve_sram the
-command registers drive the A_BIST_* pins directly, so these inputs have the
-SRAM input hold budget below, and each data register drives 32 pins of
-A_BIST_DIN through a buffer tree, which adds delay to its hold.
+command registers drive the A_BIST_* pins (A_BIST_EN and A_BIST_MEN through
+the test_mode gate), so these inputs have the SRAM input hold budget below,
+and each data register drives 32 pins of A_BIST_DIN through a buffer tree,
+which adds delay to its hold. The command registers are clocked from the
+register leaves of the tree, not from the SRAM's early tap, so they get the
+0.5 ns of hold that the early SRAM clock gives.
 
 Self-test power
 ---------------
@@ -976,8 +989,16 @@ workload, and for 184 us. Static drop on the workload was 0.076% of VDD in
 run 23. It scales with the current, and the SRAMs sit near the die's edges
 where the grid is fed, so the test should drop about 0.13% of VDD, within the
 block's share of 0.5% of the 3% limit (integration notes, section IR drop).
-The figure measured on the final netlist is in the integration notes,
-section SRAM test.
+That estimate scales the whole drop by total power, although the added
+current flows into the SRAMs alone, so the figure measured on the final
+netlist with the self-test's activity replaces it (integration notes,
+section SRAM test).
+
+The eight SRAMs access in the same cycle for 184 us, each drawing about
+84 pC at the typical corner and 98 pC at the fast one, so about 0.7 nC
+flows within the first 1 to 2 ns after each clk edge. On the workload about
+2.4 SRAMs access in an average cycle. The chip's decoupling must take that
+peak, which the integration notes pass on.
 
 Clock insertion
 ---------------
