@@ -53,7 +53,12 @@ floorplan: $(FLOW)/2_4_grid.odb
 $(FLOW)/3_1_global.odb: $(FLOW)/2_4_grid.odb $(LAYOUT_DEPS) flow/global_place.tcl
 	$(call layout,flow/global_place.tcl,$<,$(FLOW)/3_1_global)
 
-$(FLOW)/3_2_stitch.odb: $(FLOW)/3_1_global.odb $(LAYOUT_DEPS) flow/scan_stitch.tcl
+# Spares go in after global placement, so that the timing-driven placer does not spread cells that
+# carry no timing, and ahead of legalization, which fits them in with the repair buffers.
+$(FLOW)/3_1_spares.odb: $(FLOW)/3_1_global.odb $(LAYOUT_DEPS) flow/spares.tcl
+	$(call layout,flow/spares.tcl,$<,$(FLOW)/3_1_spares)
+
+$(FLOW)/3_2_stitch.odb: $(FLOW)/3_1_spares.odb $(LAYOUT_DEPS) flow/scan_stitch.tcl
 	$(call layout,flow/scan_stitch.tcl,$<,$(FLOW)/3_2_stitch)
 
 $(PLACED).odb: $(FLOW)/3_2_stitch.odb $(LAYOUT_DEPS) flow/detail_place.tcl

@@ -16,9 +16,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Shift mode opens every clock gate, selects the scan inputs of the flip-flops and takes the
-# resets straight from their ports.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode takes the resets straight from their ports while shifting. scan_en is not held,
+# because it switches between shift and capture cycles. It is timed as a scan input below, so
+# that this mode also times the capture paths and the scan-enable tree into every scan flip-flop
+# and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS

@@ -42,17 +42,18 @@ puts [format "axil_clk balance buffers: %d, mean arrival behind clk: slow %.3f n
 read_sdc $::env(SDC_FUNC)
 
 # SRAM CLOCK TAPS
-# The tree gives the SRAMs branches as deep as the registers around them. Each SRAM clock pin is
-# moved up its own branch to the buffer input that lies closest to SRAM_CLOCK_LEAD ahead of the
-# mean register arrival, which gives the read path that time and eases hold at the SRAM inputs.
-# Nets with 8 loads are passed over to keep the fanout limit, and a branch left without loads
-# is removed.
+# The tree gives the SRAMs branches as deep as the registers around them. Each SRAM's two clock
+# pins (A_CLK and A_BIST_CLK) are moved together up the A_CLK branch to the buffer input that lies
+# closest to SRAM_CLOCK_LEAD ahead of the mean register arrival, which gives the read path that
+# time and eases hold at the SRAM inputs on either port. The BIST clock must follow, because in
+# the self-test A_DOUT is launched from it. Nets at the fanout limit of 8 are passed over, and a
+# branch left without loads is removed.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set total 0.0
 set count 0
 foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+    if {[get_property $pin lib_pin_name] ni {A_CLK A_BIST_CLK}} {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
         incr count
     }
@@ -78,11 +79,15 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
+set tap_master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) 0]]
+set tap_count 0
 foreach inst $srams {
     set clock_term [$inst findITerm A_CLK]
+    set bist_term [$inst findITerm A_BIST_CLK]
     set leaf [$clock_term getNet]
+    set bist_leaf [$bist_term getNet]
     set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
-    set best $leaf
+    set best ""
     set best_error [expr {abs($arrival - $target)}]
     set net $leaf
     while {[set buffer [tree_buffer $net]] ne ""} {
@@ -93,21 +98,43 @@ foreach inst $srams {
             set best_error [expr {abs($arrival - $target)}]
         }
     }
-    if {$best eq $leaf} {
-        continue
+    if {$best eq ""} {
+        set best $leaf
     }
-    $clock_term disconnect
-    $clock_term connect $best
-    puts "[$inst getName]: clock moved from [$leaf getName] to [$best getName]"
 
-    set net $leaf
-    while {[llength [$net getITerms]] == 1 && [set buffer [tree_buffer $net]] ne ""} {
-        set upper [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        set net $upper
+    # A tap with room for one more load only gets a buffer of its own that drives both pins.
+    foreach term [list $clock_term $bist_term] {
+        $term disconnect
+    }
+    if {[llength [$best getITerms]] < 8} {
+        set tap $best
+    } else {
+        set tap_buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_count]
+        set tap [odb::dbNet_create $block sram_clock_tap_net_$tap_count]
+        $tap setSigType CLOCK
+        [$tap_buffer findITerm A] connect $best
+        [$tap_buffer findITerm X] connect $tap
+        lassign [$clock_term getAvgXY] found x y
+        $tap_buffer setLocation $x $y
+        $tap_buffer setPlacementStatus PLACED
+        incr tap_count
+    }
+    foreach term [list $clock_term $bist_term] {
+        $term connect $tap
+    }
+    puts "[$inst getName]: clock pins moved from [$leaf getName] and [$bist_leaf getName] to [$tap getName]"
+
+    foreach name [lsort -unique [list [$leaf getName] [$bist_leaf getName]]] {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [set buffer [tree_buffer $net]] ne ""} {
+            set upper [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set net $upper
+        }
     }
 }
+puts "SRAM clock tap buffers: $tap_count"
 
 # REPAIR
 estimate_parasitics -placement

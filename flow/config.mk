@@ -54,6 +54,21 @@ export SRAM_STRAP_PITCH := 44.96
 # PLACEMENT
 export PLACE_DENSITY := 0.60
 export TIMING_DRIVEN := 1
+# Constant SRAM inputs share a tie cell with at most 7 neighbouring pins within 100 um.
+export SRAM_TIE_FANOUT := 8
+export SRAM_TIE_SPAN := 100
+
+# SPARES
+# 48 groups of 12 cells on a 9 by 8 grid, 10,973 um2 with their ties (0.9% of the routed cell
+# area), so that the cell area with spares stays under its goal.
+export SPARE_PREFIX := spare
+export SPARE_GRID := 9 8
+export SPARE_CELLS := sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_buf_2 sg13g2_dfrbp_1 sg13g2_dfrbp_1
+export SPARE_TIE_FANOUT := 8
+# Every part of the rows must have a group within this distance (um). The corners of the middle
+# openings, whose grid points fall outside the rows, are the farthest, at about 290 um.
+export SPARE_REACH := 300
 
 # CLOCK TREE
 export CLOCK_ROOT_BUFFER := sg13g2_buf_16

@@ -4,11 +4,15 @@ file mkdir $reports
 
 # TIE CELLS
 # Timing-driven placement grows buffer and inverter trees behind the tie cells, some of them
-# across the die to the SRAMs' BIST pins, where their slew breaks the SRAM's limit. Every constant
-# SRAM input gets a tie cell of its own beside it, and branches left without loads are removed.
+# across the die to the SRAMs' BIST pins, where their slew breaks the SRAM's limit. The constant
+# SRAM inputs are given tie cells of their own beside them instead, one for each run of up to
+# SRAM_TIE_FANOUT neighbouring pins of the same value within SRAM_TIE_SPAN, and branches left
+# without loads are removed.
 set block [ord::get_db_block]
 set tie_masters [dict create 0 [[ord::get_db] findMaster sg13g2_tielo] 1 [[ord::get_db] findMaster sg13g2_tiehi]]
 set tie_outputs [dict create 0 L_LO 1 L_HI]
+set tie_fanout $::env(SRAM_TIE_FANOUT)
+set tie_span [ord::microns_to_dbu $::env(SRAM_TIE_SPAN)]
 
 proc constant_value {net} {
     set driver [$net getFirstOutput]
@@ -28,6 +32,23 @@ proc constant_value {net} {
     return ""
 }
 
+proc remove_branch {net} {
+    set removed 0
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[$net getFirstOutput] getInst]
+        set input [$driver findITerm A]
+        set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$upper eq "NULL"} {
+            break
+        }
+        set net $upper
+    }
+    return $removed
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
@@ -35,8 +56,11 @@ foreach inst [$block getInsts] {
     }
 }
 set index 0
+set tied 0
 set removed 0
 foreach inst $srams {
+    # Constant inputs in the order of their place along the pin edge
+    set pins [dict create 0 {} 1 {}]
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {![$term isInputSignal] || $net eq "NULL"} {
@@ -46,31 +70,54 @@ foreach inst $srams {
         if {$value eq ""} {
             continue
         }
-        $term disconnect
-        set tie [odb::dbInst_create $block [dict get $tie_masters $value] "sram_tie_$index"]
-        set tie_net [odb::dbNet_create $block "sram_tie_net_$index"]
-        [$tie findITerm [dict get $tie_outputs $value]] connect $tie_net
-        $term connect $tie_net
         lassign [$term getAvgXY] found x y
-        $tie setLocation $x $y
-        $tie setPlacementStatus PLACED
-        incr index
-
-        while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            set driver [[$net getFirstOutput] getInst]
-            set input [$driver findITerm A]
-            set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            incr removed
-            if {$upper eq "NULL"} {
-                break
+        dict lappend pins $value [list $term $x $y]
+    }
+    foreach value {0 1} {
+        set sorted [lsort -integer -index 1 [lsort -integer -index 2 [dict get $pins $value]]]
+        set runs {}
+        set run {}
+        foreach pin $sorted {
+            lassign $pin term x y
+            if {[llength $run] > 0} {
+                lassign [lindex $run 0] first_term first_x first_y
+                if {[llength $run] == $tie_fanout || abs($x - $first_x) + abs($y - $first_y) > $tie_span} {
+                    lappend runs $run
+                    set run {}
+                }
             }
-            set net $upper
+            lappend run $pin
+        }
+        if {[llength $run] > 0} {
+            lappend runs $run
+        }
+
+        foreach run $runs {
+            set tie [odb::dbInst_create $block [dict get $tie_masters $value] "sram_tie_$index"]
+            set tie_net [odb::dbNet_create $block "sram_tie_net_$index"]
+            [$tie findITerm [dict get $tie_outputs $value]] connect $tie_net
+            set old_nets {}
+            foreach pin $run {
+                set term [lindex $pin 0]
+                lappend old_nets [[$term getNet] getName]
+                $term disconnect
+                $term connect $tie_net
+                incr tied
+            }
+            lassign [lindex $run [expr {[llength $run] / 2}]] term x y
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            incr index
+            foreach name [lsort -unique $old_nets] {
+                set net [$block findNet $name]
+                if {$net ne "NULL"} {
+                    incr removed [remove_branch $net]
+                }
+            }
         }
     }
 }
-puts "SRAM inputs given their own tie cells: $index, cells removed behind them: $removed"
+puts "SRAM constant inputs: $tied on $index tie cells, cells removed behind them: $removed"
 
 # REPAIR
 # Both modes hold the scan ports by case analysis, which hides them from port buffering and from

@@ -6,10 +6,16 @@ file mkdir $reports
 extract_for_timing $::env(RC_RULES)
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "routed worst slack: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+set slew_share [sta::max_slew_check_slack_limit]
+set cap_share [sta::max_capacitance_check_slack_limit]
+puts [format "routed worst slack: setup %.3f ns, hold %.3f ns; slew %.1f%% and load %.1f%% under their limits" \
+    $setup_slack $hold_slack [expr {100.0 * $slew_share}] [expr {100.0 * $cap_share}]]
 
-# The routed database is passed on untouched unless timing fails on it.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# The routed database is passed on untouched unless timing fails on it or a slew or load comes
+# within the repair margins of its limit. The sign-off reads the slow corner with 12% more wire
+# capacitance than this extraction, so a net that passes here with less margin can fail there.
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_share < $::env(SLEW_MARGIN) / 100.0
+        || $cap_share < $::env(CAP_MARGIN) / 100.0} {
 
     # REPAIR
     remove_fillers
@@ -35,8 +41,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     check_placement -verbose
 
     extract_for_timing $::env(RC_RULES)
-    puts [format "after the ECO: setup %.3f ns, hold %.3f ns" \
-        [worst_slack -max] [worst_slack -min]]
+    puts [format "after the ECO: setup %.3f ns, hold %.3f ns; slew %.1f%% and load %.1f%% under their limits" \
+        [worst_slack -max] [worst_slack -min] [expr {100.0 * [sta::max_slew_check_slack_limit]}] \
+        [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]]
 }
 
 save_stage

@@ -5,7 +5,7 @@ file mkdir $reports
 # SRAM INPUT DIODES
 # The sign-off antenna check counts the Metal2 on the SRAM inputs more strictly than the router
 # does (one address net read 238 against 200 where the router saw no fault), so every switching
-# SRAM input gets a diode beside its pin before routing. Tie nets and the clock pin get none.
+# SRAM input gets a diode beside its pin before routing. Tie nets and the clock pins get none.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set srams {}
@@ -18,7 +18,7 @@ set diodes 0
 foreach inst $srams {
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {![$term isInputSignal] || $net eq "NULL" || [[$term getMTerm] getName] eq "A_CLK"} {
+        if {![$term isInputSignal] || $net eq "NULL" || [[$term getMTerm] getName] in {A_CLK A_BIST_CLK}} {
             continue
         }
         set driver [$net getFirstOutput]

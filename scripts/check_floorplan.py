@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -26,7 +27,8 @@ PASS_THROUGH = {"A": "X"}
 # READERS
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for line in text.splitlines():
         found = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)
@@ -137,8 +139,11 @@ def read_def(path, tech_lef):
         found = re.search(r"-\s+(\S+)(.*)", entry, re.S)
         if found:
             special_layers[found.group(1)] |= set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", found.group(2)))
+    blockages = [tuple(int(v) / units for v in found.groups()) for found in re.finditer(
+        r"-\s+PLACEMENT.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+        section(text, "BLOCKAGES"), re.S)]
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins,
-            "nets": nets, "special_layers": special_layers}
+            "nets": nets, "special_layers": special_layers, "blockages": blockages}
 
 
 # GEOMETRY
@@ -390,6 +395,9 @@ def main():
     # SCAN CHAINS
     check_chains(design, cells, settings, report)
 
+    # SPARES
+    check_spares(design, cells, settings, report, core)
+
     text = "\n".join(report.lines) + f"\n{'FAIL' if report.failed else 'PASS'}: {report.failed} of {len(report.lines)} checks failed\n"
     print(text, end="")
     if args.report:
@@ -463,7 +471,9 @@ def check_chains(design, cells, settings, report):
         return found
 
     flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
-    plain = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
+    spare = re.compile(rf"{settings['SPARE_PREFIX']}_\d+_")
+    plain = [name for name, c in components.items()
+             if re.match(r"sg13g2_df", c["master"]) and not spare.match(name)]
     domain = {name: source(name, "CLK") for name in flops}
     enable_ok = sum(1 for name in flops if source(name, "SCE") == ("PIN", "scan_en"))
     chains = int(settings["SCAN_CHAINS"])
@@ -509,6 +519,110 @@ def check_chains(design, cells, settings, report):
     if problems:
         text += "; " + "; ".join(problems[:4])
     report.check("scan chains", passed, text)
+
+
+def check_spares(design, cells, settings, report, core):
+    components, nets, rows = design["components"], design["nets"], design["rows"]
+    prefix = settings["SPARE_PREFIX"]
+    mix = sorted(settings["SPARE_CELLS"].split())
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    reach = float(settings["SPARE_REACH"])
+    ties = {"sg13g2_tielo": "0", "sg13g2_tiehi": "1"}
+    groups = defaultdict(dict)
+    for name, component in components.items():
+        found = re.match(rf"{prefix}_(\d+)_", name)
+        if found:
+            groups[found.group(1)][name] = component
+
+    def in_rows(x, y):
+        return (any(r[0] <= x <= r[2] and r[1] <= y < r[3] + 3.78 for r in rows)
+                and not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in design["blockages"]))
+
+    # COUNT AND MIX
+    # A group stands at every grid point that falls in the rows.
+    columns, grid_rows = map(int, settings["SPARE_GRID"].split())
+    pitch_x, pitch_y = (core[2] - core[0]) / columns, (core[3] - core[1]) / grid_rows
+    expected = sum(1 for i in range(columns) for j in range(grid_rows)
+                   if in_rows(core[0] + (i + 0.5) * pitch_x, core[1] + (j + 0.5) * pitch_y))
+    wrong_mix = sorted(group for group, members in groups.items()
+                       if sorted(c["master"] for c in members.values() if c["master"] not in ties) != mix)
+    spare_count = sum(1 for members in groups.values() for c in members.values() if c["master"] not in ties)
+    area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"]
+               for members in groups.values() for c in members.values() if c["master"] in cells)
+    text = (f"{len(groups)} groups (grid points in the rows: {expected}), {spare_count} cells, "
+            f"{area:.0f} um2 with ties")
+    if wrong_mix:
+        text += f"; mix differs in {len(wrong_mix)} groups, such as {prefix}_{wrong_mix[0]}"
+    report.check("spare groups", len(groups) == expected and expected > 0 and not wrong_mix, text)
+
+    # SPREAD
+    # Every 100 um square whose centre lies in the rows has a group within the reach.
+    centres = []
+    for members in groups.values():
+        placed = [c for c in members.values() if c["x"] is not None]
+        if placed:
+            centres.append((sum(c["x"] for c in placed) / len(placed), sum(c["y"] for c in placed) / len(placed)))
+    worst, where, squares = 0.0, None, 0
+    y = core[1] + 50
+    while y < core[3]:
+        x = core[0] + 50
+        while x < core[2]:
+            if in_rows(x, y):
+                squares += 1
+                distance = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+                if distance > worst:
+                    worst, where = distance, (x, y)
+            x += 100
+        y += 100
+    report.check("spare spread", squares > 0 and worst <= reach,
+                 f"every part of the rows within {worst:.0f} um of a group (at most {reach:.0f})"
+                 + (f", farthest at ({where[0]:.0f}, {where[1]:.0f})" if where else ""))
+
+    # TIES AND LOADS
+    # Each input is on a tie net of its own group, resets high and everything else low, and each
+    # output is unconnected or drives nothing.
+    net_of, members_of = {}, {}
+    for net, body in nets.items():
+        members_of[net] = body["terms"]
+        for inst, pin in body["terms"]:
+            net_of[(inst, pin)] = net
+    faults = []
+    for group, members in sorted(groups.items()):
+        for name, component in sorted(members.items()):
+            master = cells.get(component["master"])
+            if master is None:
+                faults.append(f"{name} has an unknown cell {component['master']}")
+                continue
+            if component["status"] == "UNPLACED":
+                faults.append(f"{name} is not placed")
+            if component["master"].startswith("sg13g2_sdf"):
+                faults.append(f"{name} is a scan flip-flop")
+            for pin, shape in master["pins"].items():
+                if shape["use"] != "SIGNAL":
+                    continue
+                net = net_of.get((name, pin))
+                others = [term for term in members_of.get(net, []) if term != (name, pin)]
+                if component["master"] in ties:
+                    foreign = [f"{i}/{p}" for i, p in others if not i.startswith(f"{prefix}_{group}_")]
+                    if net is None or not others:
+                        faults.append(f"{name} drives nothing")
+                    elif foreign:
+                        faults.append(f"{name} also drives {foreign[0]}")
+                    elif len(others) > fanout:
+                        faults.append(f"{name} drives {len(others)} pins (at most {fanout})")
+                elif shape["direction"] == "OUTPUT":
+                    if others:
+                        faults.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+                else:
+                    drivers = [i for i, p in others if components.get(i, {}).get("master") in ties]
+                    value = "1" if pin == "RESET_B" else "0"
+                    if len(drivers) != 1 or len(others) != sum(1 for i, _ in others if i.startswith(f"{prefix}_{group}_")):
+                        faults.append(f"{name}/{pin} is not on a tie net of its group")
+                    elif ties[components[drivers[0]]["master"]] != value:
+                        faults.append(f"{name}/{pin} is tied to {1 - int(value)}")
+    report.check("spare ties", bool(groups) and not faults,
+                 "every spare input on a tie cell of its group, outputs unloaded, no scan flip-flop"
+                 if not faults else f"{len(faults)} faults, such as {'; '.join(faults[:3])}")
 
 
 if __name__ == "__main__":

@@ -30,8 +30,8 @@ foreach clock [all_clocks] {
 
 # SINKS
 # Rising-edge arrival at every register and SRAM clock pin of each clock, the latest at the late
-# derate and the earliest at the early derate. The SRAMs are added by name as well, in case the
-# timer does not count a memory among the registers.
+# derate and the earliest at the early derate. The SRAM clock pins (A_CLK and A_BIST_CLK) are added
+# by name as well, in case the timer does not count a memory among the registers.
 set srams [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -40,9 +40,10 @@ foreach clock [all_clocks] {
         dict set sinks [get_full_name $pin] $pin
     }
     foreach sram $srams {
-        set pin [get_pins -of_objects $sram -filter "lib_pin_name == A_CLK"]
-        if {$name in [lmap sram_clock [get_property $pin clocks] {get_name $sram_clock}]} {
-            dict set sinks [get_full_name $pin] $pin
+        foreach pin [get_pins -of_objects $sram -filter "lib_pin_name =~ A*_CLK"] {
+            if {$name in [lmap sram_clock [get_property $pin clocks] {get_name $sram_clock}]} {
+                dict set sinks [get_full_name $pin] $pin
+            }
         }
     }
     set latest ""

@@ -16,6 +16,9 @@ INVERTER = re.compile(r"sg13g2_inv")
 AND2 = re.compile(r"sg13g2_and2_")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp")
 CHAINS = 16
+# Spare flip-flops for metal-only changes have their clock tied low and stay off the chains.
+SPARE = re.compile(r"spare_\d+_")
+TIE = re.compile(r"sg13g2_tie(lo|hi)")
 
 
 # NETLIST
@@ -247,11 +250,19 @@ def trace(nets, chains):
             "complete": ending == index,
         })
 
-    unchained = [instance.name for instance in nets.instances
-                 if FLOP.match(instance.cell) and instance.name not in on_chain]
+    unchained = []
+    spares = 0
+    for instance in nets.instances:
+        if not FLOP.match(instance.cell) or instance.name in on_chain:
+            continue
+        clock = nets.driver.get(nets.find(instance.pins.get("CLK", "")))
+        if SPARE.match(instance.name) and clock is not None and TIE.match(clock[0].cell):
+            spares += 1
+        else:
+            unchained.append(instance.name)
     if unchained:
         faults.append(f"{len(unchained)} flip-flops are on no chain, {unchained[0]} among them")
-    return table, faults
+    return table, faults, spares
 
 
 # OUTPUTS
@@ -280,16 +291,16 @@ def main():
 
     instances, aliases = read_netlist(arguments.netlist, arguments.top)
     nets = Nets(instances, aliases)
-    table, faults = trace(nets, arguments.chains)
+    table, faults, spares = trace(nets, arguments.chains)
 
     print("chain  clock      flops  inverted")
     for entry in table:
         clock = entry["clock"] if isinstance(entry["clock"], str) else "+".join(entry["clock"])
         print(f"{entry['chain']:>5}  {clock:<9} {entry['length']:>6}  {entry['inverted']}")
     total = sum(entry["length"] for entry in table)
-    print(f"{total} flip-flops in {len(table)} chains")
+    print(f"{total} flip-flops in {len(table)} chains, {spares} spare flip-flops with a tied clock left out")
     pathlib.Path(arguments.report).write_text(json.dumps({"netlist": arguments.netlist, "chains": table,
-                                                          "faults": faults}, indent=1) + "\n")
+                                                          "spares": spares, "faults": faults}, indent=1) + "\n")
     if faults:
         for fault in faults:
             print(f"FAULT: {fault}")
