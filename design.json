@@ -70,11 +70,11 @@
       "+test=framing:sticky",
       "+test=clk_reset:axil_reset",
       "+test=registers:config",
-      "+test=pacing",
-      "+test=pacing_limit",
+      "+test=pacing:pacing_limit",
       "+test=early_start",
       "+test=priority_swap",
-      "+test=reset_timing"
+      "+test=reset_timing",
+      "+test=bist_fault +sram_fault=u_bank2:sa0:300:17 +sram_fault2=u_bank2:af:700:0:900:0 +bist_expect=6:900"
     ]
   },
   "spec": "doc/spec.rst",
