@@ -3,9 +3,8 @@ VERIF ?= build/verif
 VERIF_THREADS ?= 3
 SCAN_NETLIST ?= $(FLOW)/3_3_place.v
 SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SIM_MODELS := $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v \
-  $(SIM_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# The SRAM model is the project's own, which can inject faults for the self-test runs.
+SIM_MODELS := $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v tb/wve_sram_model.sv
 
 # A run of several plusargs is kept as one word, with commas between them.
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -73,3 +72,11 @@ $(VERIF)/enables/enable_share.txt: tb/wve_tb.sv design.json $(wildcard rtl/*.sv)
 	$(PYTHON) tests/power/enable_share.py table $(@D)/workload.log $@
 
 enables: $(VERIF)/enables/enable_share.txt
+
+# WINDOW ACTIVITY
+# window_vcd TOPS,FILES,VCD,LOG: a netlist run with the kit's cell models, in which the harness
+# dumps the device's activity over its measurement window to VCD
+define window_vcd
+timeout 1800 poppy sim $(addprefix --top ,$(1)) --seed 1 --threads 1 --build-threads $(VERIF_THREADS) -nospecify \
+  $(SIM_MODELS) $(2) +vcd=$(3) > $(4) 2>&1
+endef
