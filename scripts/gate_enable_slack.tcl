@@ -12,7 +12,8 @@ read_liberty $::env(SRAM_LIB_$upper)
 read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-read_spef $::env(LAYOUT_SPEF)
+source [file join [file dirname [info script]] read_flat_spef.tcl]
+read_flat_spef $::env(LAYOUT_SPEF) $::env(PARASITICS_WORK)
 
 # ENABLE PINS
 # The slack of the clock-gating check at each gate's enable pin, worst first.

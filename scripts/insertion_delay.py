@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import subprocess
+import tempfile
 import sys
 
 CORNERS = ("slow", "typical", "fast")
@@ -15,7 +16,7 @@ def measure(layout_def, sdc, spef):
     runs = {}
     for corner in CORNERS:
         environment = dict(os.environ, CORNER=corner, LAYOUT_DEF=layout_def, LAYOUT_SDC=sdc,
-                           LAYOUT_SPEF=spef or "")
+                           LAYOUT_SPEF=spef or "", PARASITICS_WORK=tempfile.mkdtemp(prefix=f"insertion_{corner}_"))
         runs[corner] = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
                                         env=environment, stdout=subprocess.PIPE,
                                         stderr=subprocess.STDOUT, text=True)
@@ -33,6 +34,7 @@ def measure(layout_def, sdc, spef):
             sys.exit(f"timer did not finish at {corner} within 1800 s")
         if run.returncode != 0:
             sys.exit(f"timer failed at {corner} ({run.returncode}):\n{output[-3000:]}")
+        output = output.replace("\\/", "/")
         clock = None
         for line in output.splitlines():
             heading = re.match(r"CLOCK (\S+)", line)

@@ -15,7 +15,8 @@ read_sdc $::env(LAYOUT_SDC)
 
 # WIRES
 if {$::env(LAYOUT_SPEF) ne ""} {
-    read_spef $::env(LAYOUT_SPEF)
+    source [file join [file dirname [info script]] read_flat_spef.tcl]
+    read_flat_spef $::env(LAYOUT_SPEF) $::env(PARASITICS_WORK)
 } else {
     set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
     set_wire_rc -clock -layers {Metal4 Metal5}
