@@ -346,3 +346,195 @@ covers it.
      - It is an RTL change with a new layout in release 1.0's outline, not
        an ECO; the specification says so.
      - Not applicable.
+
+Self-test review
+================
+
+The plan for release 1.2 (block specification, sections Memory self-test,
+Self-test bus, Self-test power and Spare cells, and the interface
+specification, section Memory self-test) was read against the requirements
+by a reviewer with no part in it, before the self-test RTL was written. The
+reviewer worked the meeting cases cycle by cycle, the BIST bus at the slow
+corner with the kit's SRAM views, scan, resets and power. B1 to B19 are the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - B1
+     - A ready output gated only by the raw reset port would rise as soon as
+       the port is released, two edges before the domain leaves reset, and
+       a transfer taken then would be lost.
+     - serious
+     - None needed: every ready output is also gated inside the unit by the
+       synchronized reset (s_pix_tready in wve_color, arready, awready and
+       wready in wve_regs), so no handshake happens before the domain runs.
+     - Bench run reset_timing (handshakes across each reset release).
+   * - B2
+     - An rst_n in mid-test clears A_BIST_EN right after an access, and the
+       datasheet allows no access in the cycle before A_BIST_EN changes. The
+       macro's address registers are selected by A_BIST_EN, so the damage
+       is not bounded to one word.
+     - medium
+     - The A_BIST_EN register beside each SRAM takes the reset one edge
+       later than the rest of the domain (test_mode bypasses the extra
+       stage), so the macro sees one idle cycle with A_BIST_EN high.
+     - RTL change in wve_sram. The SRAM model reports an access next to a
+       change of A_BIST_EN in every run; self-test run bist_clk_reset puts
+       rst_n into a running test.
+   * - B3
+     - A start written while the clk domain is in reset gets an OKAY
+       response and does nothing. A start offered as axil_rst_n falls can
+       start a test without a response.
+     - medium
+     - Both outcomes are stated in the interface specification, section
+       Resets, with the rule that software reads BIST_STATUS after every
+       start.
+     - Self-test runs bist_clk_reset (a read and a start at the first
+       axil_clk edge after the clk domain leaves reset) and bist_axil_reset
+       (a start taken just before axil_rst_n falls).
+   * - B4
+     - A start or a start of frame at the clk edge that ends a test has no
+       stated outcome, nor has a read that coincides with it.
+     - medium
+     - One rule is stated: conditions are judged on the values held before
+       the edge. A start there is refused, a start of frame there is
+       dropped, and the first frame can start at the next edge.
+     - Self-test runs bist_pass (BUSY read at the last edge before it
+       falls) and bist_enable_during (a start of frame offered in every
+       cycle across the end is taken at the first edge after it).
+   * - B5
+     - Writing CTRL.ENABLE = 0 and then START is refused if a frame starts
+       at the edge of the CTRL write, and a status read taken with the
+       START write returns the previous DONE.
+     - medium
+     - The interface specification gives the sequence (disable, wait for
+       FRAME_BUSY low, start, read until BUSY is low, repeat on REFUSED)
+       and states that START needs wstrb[0].
+     - Self-test runs bist_refuse_enable, bist_refuse_frame and
+       bist_refuse_running.
+   * - B6
+     - "The first frame after a test is coded exactly" rests on the encoder
+       writing every SRAM word before reading it. A regression that codes
+       the same picture twice cannot see a read before write.
+     - medium
+     - No change: the invariant is what the gate-level runs already show.
+       The sign-off's gate simulation starts every SRAM from random words
+       and from all ones, and every frame of every run, short lines and
+       early starts included, matches the model.
+     - Self-test run bist_frame_after (the SRAMs hold the test's patterns
+       when the frame starts); the sign-off's gate simulation.
+   * - B7
+     - The reset style is not stated; a synchronous reset would miss the
+       registers behind closed clock gates.
+     - medium
+     - Stated: the synchronized reset drives every flip-flop's reset pin,
+       so gated registers are reset too. Recovery and removal are timed by
+       the sign-off.
+     - Own check xcheck (no control output unknown after reset, four-state
+       simulation of the routed netlist).
+   * - B8
+     - test_mode makes the synchronizers transparent, and lowering it
+       releases A_BIST_EN and A_BIST_MEN at once.
+     - low
+     - The interface specification states that test_mode changes only
+       while both resets are low. The reset-reach check runs with
+       test_mode at 0.
+     - Own check reset_reach.
+   * - B9
+     - The scan_en budget "after the clock edge at the block's registers"
+       seemed to have no SDC form, and its minimum of 0 ns asks the
+       scan_en tree to be slower than the clock tree plus hold.
+     - medium
+     - The budget counts from the mean clock arrival at the registers, as
+       every port budget of the block does, and is written that way in
+       constraints/wve_shift.sdc. The flow repairs shift-mode hold on the
+       scan_en network. Both shift clocks have the same waveform.
+     - Sign-off slack in mode shift at both corners.
+   * - B10
+     - In shift mode the SRAMs' functional enables come from scan
+       flip-flops, so shifting accesses the SRAMs at random and adds shift
+       power.
+     - low
+     - Not changed: the SRAMs are black boxes to scan either way, and the
+       extra power is at 25 MHz. The interface specification states it.
+     - None.
+   * - B11
+     - The requirements place seven SRAMs; the plan tests eight.
+     - medium
+     - No change: the eighth SRAM is an existing deviation (block
+       specification, section Deviations from the requirements).
+     - Floorplan check (eight SRAMs placed).
+   * - B12
+     - An off-by-one in the first-failure address delay hides in the
+       read-then-write elements, where the next command has the same
+       address. The report gives no pass, element or bit.
+     - medium
+     - The delay is matched to the flag's latency and stated. Pass,
+       element and bit are not reported: the word address and SRAM locate
+       a repairable fault, and a march run on a tester gives the rest.
+     - Self-test fault run with a coupling fault in V0 that is first seen
+       in the read-only element, where both neighbouring commands read
+       other words (+bist_expect=0:600).
+   * - B13
+     - The plan's reading of the column multiplexer was wrong: four words
+       share a row.
+     - low
+     - Text corrected; the conclusion (row neighbours are in different
+       words) holds. Layout mirroring was not checked.
+     - None.
+   * - B14
+     - The self-test bypasses each SRAM's functional port, and scan treats
+       the SRAM as a black box, so a stuck functional address bit passes
+       both.
+     - medium
+     - The integration notes name the production test for the functional
+       port: a small frame coded and compared with the model's codestream.
+     - Bench runs (every frame is compared with the model).
+   * - B15
+     - The IR estimate scales by total power although the added current
+       flows into the SRAMs alone.
+     - medium
+     - Replaced by a measurement: static IR with the self-test's activity
+       on the final netlist (make bist-power). The SRAMs' VDDARRAY pins are
+       on VDD, as LVS shows.
+     - make bist-power on the final layout.
+   * - B16
+     - Eight SRAMs access in the same cycle for 184 us, about 0.7 nC in the
+       first 1 to 2 ns after each edge, against about 2.4 SRAM accesses a
+       cycle on the workload.
+     - medium
+     - Not changed: staggering the SRAMs would double the test time. The
+       peak is passed to the chip in the integration notes.
+     - None.
+   * - B17
+     - Spare flip-flops with a tied clock are unclocked endpoints and
+       unmatched registers for the equivalence check.
+     - medium
+     - The spares' flip-flops are plain sg13g2_dfrbp_1 with the clock on a
+       tie cell, so the timer takes them as unclocked cells, not as
+       endpoints, and the equivalence check of the placed netlist passes
+       with them. The scan trace leaves them out by name and tied clock.
+     - CI flow, equivalence and scan shift; the sign-off's whole run.
+   * - B18
+     - The compare needs 7 more registers a SRAM than the 16 stated;
+       A_BIST_EN has no timing arc; the command registers must not sit on
+       the SRAM's early clock tap.
+     - low
+     - Count and wording corrected. A_BIST_EN changes only with two idle
+       cycles on either side. The command registers are on register
+       leaves.
+     - Sign-off slack (hold on A_BIST_* pins at the fast corner).
+   * - B19
+     - Placing wve_mbist by its connections could put it in the congested
+       middle opening.
+     - low
+     - Not changed: the placer put it west of the middle (x 977 to 1,344
+       um, y 937 to 1,055 um) and global routing had no overflow.
+     - Global route of the release run.

@@ -356,12 +356,19 @@ Modes
      - 0
      - constraints/wve_func.sdc
    * - shift
-     - 1
+     - timed: 1 shifts, 0 captures
      - 1
      - constraints/wve_shift.sdc
 
 The 16 scan chains run from scan_in[i] to scan_out[i]. scan_out reads 0
-while scan_en is low. Fifteen chains are on clk and one on axil_clk.
+while scan_en is low. Fifteen chains are on clk and one on axil_clk. From
+release 1.2 the shift mode times scan_en as an input with the shift budget
+(0 to 10 ns after the mean clock arrival at the registers, both clocks at
+25 MHz with the same waveform), so it covers the shift paths, the capture
+paths and the scan-enable tree into the 11,291 scan flip-flops and 252 clock
+gates. The tree is buffered for the fanout limit of 8 and has up to about 30
+levels; its delay at the slow corner runs to about 8.5 ns, well inside the
+40 ns cycle. The 96 spare flip-flops are on no chain.
 
 Link framer
 ===========
@@ -375,75 +382,136 @@ SRAM test
 
 The block holds eight RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, four in the
 vertical lifting and four in the precinct buffer. The requirements planned
-seven (block specification, section Deviations from the requirements). We
-counted eight instances of wve_sram in the RTL and eight SRAMs in the final
-netlist.
+seven (block specification, section Deviations from the requirements).
+From release 1.2 the block tests them itself: a controller on clk runs March
+C- through the SRAMs' BIST ports, twice, with a solid and an alternating data
+background, and compares every read at the SRAM's own read-data register
+(block specification, section Memory self-test, where the faults it finds
+and misses are listed). The chip starts it and reads the result through the
+configuration port. No port was added.
 
-Release 1.0 gives the chip no way to test the SRAMs. Each SRAM's BIST port is
-tied off inside the block, identically on all eight:
+The chip runs the test with CTRL.ENABLE at 0 (interface specification,
+section Memory self-test):
+
+1. Write 0 to CTRL (0x000) and wait for the response.
+2. Read STATUS (0x00C) until FRAME_BUSY is 0.
+3. Write 1 to BIST_CTRL (0x020).
+4. Read BIST_STATUS (0x024) until BUSY is 0. REFUSED at 1 means that a
+   frame had started: go back to step 2.
+5. DONE is then 1. FAIL at 0 means all eight SRAMs passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM pin
-     - bits
-     - tied to
-   * - A_BIST_EN
-     - 1
-     - 0
-   * - A_BIST_CLK
-     - 1
-     - 0
-   * - A_BIST_MEN, A_BIST_WEN, A_BIST_REN
+   * - figure
+     - value
+   * - test time
+     - 20,490 clk cycles, 184.0 us at 111.375 MHz
+   * - accesses
+     - 20,480 for each SRAM, all eight in the same cycles
+   * - power during the test, typical corner
+     - 93.9 mW, 81.6 mW of it in the SRAMs (run 25); see below
+   * - static drop during the test
+     - VDD 0.0736%, VSS 0.0632% of VDD (run 25), against the block's share
+       of 0.5% (section IR drop)
+   * - cells
+     - u_mbist 293, and 1,005 in the eight wve_sram (command registers and
+       compare); 52,310 synthesized cells in all, 1,228 more than release 1.1
+
+The power and drop come from ``make bist-power``: the self-test on the final
+netlist with the kit's cell models, cycles 2,000 to 4,000 after the start
+(March C- elements 1 and 2 of the solid pass) dumped as activity, and
+OpenROAD's power and static grid analysis with the extracted wires and
+ideal supplies on the TopMetal1 pins. The same script on release 1.1's
+workload gave 58.00 mW and a drop of 0.0753%, against the sign-off's 58.86
+mW and 0.0755%. OpenROAD prices the SRAMs' reads and writes from the
+Liberty's conditional tables, which give 80 pJ a cycle where the datasheet's
+energies for alternating reads and writes give 101 pJ, so the SRAM figure is
+likely about 19 mW low and the test's power about 113 mW. The drop's worst
+points sit at clock buffers, not at the SRAMs, and did not move when the SRAM
+power was raised by that much. Glitch power, the other March elements and
+dynamic drop are not in the figure.
+
+The fail data are a fail bit for each SRAM (BIST_FAIL, 0x028), and the SRAM
+and word address of the first failing read (BIST_STATUS.FIRST_SRAM and
+BIST_ADDRESS, 0x02C). The pass, element and failing bit are not reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fail bit
+     - SRAM
+     - instance
+     - place
+   * - 0 to 3
+     - V0 to V3
+     - u_vlift/u_line0/u_macro to u_line3
+     - west: V0 and V1 turned in the corners, V2 and V3 in the strips
+   * - 4 to 7
+     - P0 to P3
+     - u_pbuf/u_bank0/u_macro to u_bank3
+     - east: P0 and P1 in the strips, P2 and P3 turned in the corners
+
+The test destroys the SRAMs' contents, which the encoder never reads before
+it has written them, so a frame may follow at once. It bypasses each SRAM's
+functional port (the input multiplexer of A_ADDR, A_DIN and the enables), and
+scan treats the SRAMs as black boxes. A small frame coded and compared with
+the model's codestream is therefore the production test of the functional
+port.
+
+During the test the eight SRAMs access in the same cycle, each drawing about
+84 pC at the typical corner and 98 pC at the fast one, so about 0.7 nC flows
+in the first 1 to 2 ns after each clk edge for 184 us. On the workload about
+2.4 SRAMs access in an average cycle. The chip's decoupling near the block
+must take that peak.
+
+In reset and in test mode every A_BIST_EN and A_BIST_MEN is low, so the SRAMs
+stay on their functional port while the chains shift. A_BIST_BM and A_DLY are
+tied high, and A_BIST_CLK is on the same clock net as A_CLK, both clock-tree
+sinks.
+
+Spare cells
+===========
+
+The standard-cell area holds 48 groups of spare cells for metal-only changes
+(block specification, section Spare cells). The groups sit at the free row
+space nearest the points of a 9 by 8 grid over the core, so every place in the
+rows is within 293 um of a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - in the block
+   * - sg13g2_inv_2
+     - 2
+     - 96
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 96 each
+   * - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_buf_2
      - 1 each
-     - 0
-   * - A_BIST_ADDR
-     - 10
-     - 0
-   * - A_BIST_DIN
-     - 64
-     - 0
-   * - A_BIST_BM
-     - 64
-     - 0
-   * - A_DLY
-     - 1
-     - 1, as the SRAM's datasheet asks
-   * - A_BM
-     - 64
-     - 1 (every bit written)
+     - 48 each
+   * - sg13g2_dfrbp_1
+     - 2
+     - 96
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 3 and 1
+     - 144 and 48
+   * - all
+     - 16
+     - 768 (576 spares and 192 tie cells), 10,973 um2
 
-In the final netlist each of these bits is driven by its own tie cell
-(sg13g2_tielo for the BIST pins, sg13g2_tiehi for A_DLY and A_BM). The SRAMs
-are black boxes to scan. The scan chains reach their read-data registers but
-test no bit cell, and no pattern set covers the arrays. Coding known
-pictures and comparing the codestream with the reference model exercises
-the words that the coding uses, but it is no memory test.
-
-Because the ties are inside the macro, a memory test needs a new release of
-the block. It can take one of two forms:
-
-- A memory BIST controller inside the block, on clk, that runs a march test
-  on all eight SRAMs through their BIST ports and compares A_DOUT there. It
-  needs a start input and done and fail outputs (a fail bit for each SRAM
-  locates a fault). These are static at the chip, so they need no timing
-  budget there. The controller would be timed in the block's sign-off as a
-  third mode.
-- The BIST ports brought out to the block's edge for the chip's own
-  controller or test wrapper. That takes A_BIST_EN, a BIST clock, A_BIST_WEN,
-  A_BIST_REN, A_BIST_ADDR[9:0], A_BIST_DIN[63:0] and A_BIST_BM[63:0] shared by
-  the eight SRAMs, one A_BIST_MEN for each SRAM, and the selected SRAM's
-  A_DOUT through a 64-bit multiplexer with a 3-bit select. That is about
-  150 inputs and 64 outputs.
-
-The second form has timing costs at the chip. The BIST inputs have the
-functional inputs' setup and hold, up to 1.05 ns of hold at the slow corner
-(block specification, section SRAM input hold), and the clock-to-A_DOUT time
-of 7.27 to 7.46 ns at that corner leaves no room for a route to the chip in
-one cycle at 111.375 MHz. The read data must therefore be registered in the
-block or read at a lower clock. The BIST clock must reach the eight SRAMs
-through a tree balanced like clk's. In both forms nothing may access an SRAM
-in the cycle before or after A_BIST_EN changes, as the datasheet states.
+The spares take 0.9% of the cell area and count in it. Their names are
+spare_NN_CELL_K (for example spare_17_nand2_1), and each group's tie cells
+are spare_NN_tielo_K and spare_NN_tiehi_K. Every input is on a tie cell of its
+group: the flip-flops' RESET_B on the tiehi, every other input (clock and data
+too) on a tielo. The outputs are open. The cells are marked dont_touch and are
+on no scan chain. To use a spare, connect its inputs on Metal2 to Metal5 and
+cut them from the tie net, and take its output to the load. The floorplan
+check (scripts/check_floorplan.py) counts the groups, their spread and their
+ties on the final DEF.
 
 Fill and density
 ================

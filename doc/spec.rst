@@ -514,6 +514,12 @@ give that on the BIST port, and the functional port is idle because a test
 starts only with no frame busy and no frame starts while it runs. wve
 passes CTRL.ENABLE to wve_color as 0 while the test runs.
 
+Synthesis of the self-test RTL (a4107df) gives u_mbist 293 cells and 1,005
+more in the eight wve_sram (the command and compare registers, the compare,
+and the twelve upper read-data bits of P0 to P3, V0 and V2, which only the
+test reads), 1,298 in all against the plan's 2,000, and 52,310 cells for
+the block (51,082 in release 1.1).
+
 Every self-test register resets to 0 from the synchronized clk reset through
 its flip-flop's reset pin, so A_BIST_EN and A_BIST_MEN are low in reset and
 the registers behind closed clock gates are reset as well. The A_BIST_EN

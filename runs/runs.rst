@@ -265,6 +265,17 @@ checks' own counts in the records.
      - 0 (sign-off: 0 of the main rules)
      - 1,203,038
      - `release 1.1 <release_1_1.rst>`_
+   * - 24
+     - RTL of ecb33c3: memory self-test, 52,310 cells; flow of cfd87cb (timed scan enable,
+       spares, shared SRAM ties, read registers at the pins)
+     - GDS with fill, four builds; layout checks of the sign-off (24 passed)
+     - +0.343
+     - 0.00
+     - +0.115
+     - 0
+     - 0 (sign-off: 0 of the main rules)
+     - 1,249,625
+     - `self-test layout <self_test_layout.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
