@@ -49,10 +49,12 @@ own-scan-shift:
 	status=0; \
 	THREADS=$(VERIF_THREADS) tools/scan_shift.sh $(FINAL).v $(OWN)/scan > $(OWN)/scan/run.txt 2>&1 || status=$$?; \
 	cat $(OWN)/scan/run.txt; \
-	if (( status == 0 )); then \
-	  flops=$$(sed -n 's/^\([0-9]*\) flip-flops in \([0-9]*\) chains$$/\2 chains, \1 flip-flops/p' \
-	    $(OWN)/scan/run.txt); \
-	  shifts=$$(sed -n 's/^SCAN PASS: .* shifted \([0-9]*\) times.*/\1 shifts/p' $(OWN)/scan/run.txt); \
+	flops=$$(sed -n 's/^\([0-9]*\) flip-flops in \([0-9]*\) chains, \([0-9]*\) spare.*/\2 chains, \1 flip-flops, \3 spares off the chains/p' \
+	  $(OWN)/scan/run.txt); \
+	shifts=$$(sed -n 's/^SCAN PASS: .* shifted \([0-9]*\) times.*/\1 shifts/p' $(OWN)/scan/run.txt); \
+	if (( status == 0 )) && [[ -z $$flops || -z $$shifts ]]; then \
+	  echo "FAIL the chain count or the shift count of $(OWN)/scan/run.txt could not be read"; status=1; \
+	elif (( status == 0 )); then \
 	  echo "PASS $$flops, $$shifts on $(notdir $(FINAL)).v"; \
 	elif grep -q '^FAULT' $(OWN)/scan/run.txt; then \
 	  echo "FAIL $$(grep -m1 '^FAULT' $(OWN)/scan/run.txt), $$(grep -c '^FAULT' $(OWN)/scan/run.txt) trace faults"; \
