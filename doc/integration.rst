@@ -136,20 +136,25 @@ and the drop inside the block add, so we share the limit between them:
      - 0.5%
      - 6 mV
    * - block, measured on VDD, the worse rail
-     - 0.076%
-     - 0.91 mV
+     - 0.073%
+     - 0.88 mV
    * - block, measured on VSS
-     - 0.049%
-     - 0.59 mV
+     - 0.052%
+     - 0.63 mV
+   * - block during the SRAM self-test, VDD
+     - 0.074%
+     - 0.88 mV
    * - chip, from its supply to the block's TopMetal1 pins
      - 2.5%
      - 30 mV
 
 The measured drop is the sign-off command's ir check, at the workload's
 power at the typical corner, with the supply held at every TopMetal1 pin
-shape. Whole sign-off run 23 (release 1.1) gave 0.906 mV (0.076%) on VDD
-and 0.586 mV (0.049%) on VSS, both worst at the clk root buffer; run 20 gave
-0.892 mV and 0.618 mV.
+shape. Whole sign-off run 25 (release 1.2) gave 0.877 mV (0.073%) on VDD,
+worst at the clk root buffer, and 0.627 mV (0.052%) on VSS; run 23 (release
+1.1) gave 0.906 mV and 0.586 mV. The self-test's drop comes from ``make
+bist-power`` (section SRAM test): 0.0736% on VDD and 0.0632% on VSS in run
+25.
 
 The block keeps 0.5% although it uses less than a sixth of that. The
 measured figure holds every strap at the supply over its whole length, so
@@ -251,7 +256,7 @@ Measured figures
 ================
 
 ``make handoff`` writes the two figures that the requirements ask for into
-wve_figures.txt beside the views. These are run 23's (release 1.1):
+wve_figures.txt beside the views. These are run 25's (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -279,34 +284,34 @@ timing, so it shows the logic in gates, not the delays.
      - clock pins
    * - clk
      - slow
-     - 2.157
-     - 1.263
-     - 10,700
+     - 2.156
+     - 1.036
+     - 11,075
    * - clk
      - typical
-     - 1.471
-     - 0.864
-     - 10,700
+     - 1.453
+     - 0.706
+     - 11,075
    * - clk
      - fast
-     - 1.069
-     - 0.633
-     - 10,700
+     - 1.042
+     - 0.516
+     - 11,075
    * - axil_clk
      - slow
-     - 2.028
-     - 1.788
-     - 231
+     - 2.063
+     - 1.818
+     - 232
    * - axil_clk
      - typical
-     - 1.278
-     - 1.114
-     - 231
+     - 1.301
+     - 1.137
+     - 232
    * - axil_clk
      - fast
-     - 0.877
-     - 0.754
-     - 231
+     - 0.891
+     - 0.769
+     - 232
 
 Arrivals are at the register and SRAM clock pins, from the clock port, on
 the extracted final layout. The limit is 2.7 ns at the slow corner. The
@@ -540,7 +545,7 @@ a fill rule.
 ``make density`` is the fill stage's report to the chip, not a sign-off
 check: the kit's density rules are the die's, and the chip judges them with
 its own TopMetal2. The report gives the density of each layer of the filled
-GDS against the kit's figures. Run 23's filled GDS (release 1.1), by layer (windows of
+GDS against the kit's figures. Run 25's filled GDS (release 1.2), by layer (windows of
 800 um at a step of 400 um):
 
 .. list-table::
@@ -552,39 +557,39 @@ GDS against the kit's figures. Run 23's filled GDS (release 1.1), by layer (wind
      - windows, lowest and highest
      - window limits
    * - Activ
-     - 35.23%
+     - 35.31%
      - 35 to 55%
-     - 31.73 to 38.69%
+     - 30.16 to 39.41%
      - 25 to 65%
    * - GatPoly
-     - 25.50%
+     - 25.35%
      - 15% at least
      -
      -
    * - Metal1
-     - 49.09%
+     - 48.83%
      - 35 to 60%
-     - 43.59 to 58.29%
+     - 42.72 to 56.83%
      - 25 to 75%
    * - Metal2
-     - 49.25%
+     - 48.67%
      - 35 to 60%
-     - 36.15 to 65.60%
+     - 34.28 to 62.91%
      - 25 to 75%
    * - Metal3
-     - 52.00%
+     - 50.96%
      - 35 to 60%
-     - 39.92 to 67.29%
+     - 37.34 to 63.94%
      - 25 to 75%
    * - Metal4
-     - 49.38%
+     - 49.12%
      - 35 to 60%
-     - 37.60 to 58.20%
+     - 35.99 to 55.40%
      - 25 to 75%
    * - Metal5
-     - 47.18%
+     - 46.96%
      - 35 to 60%
-     - 40.20 to 49.99%
+     - 39.99 to 49.72%
      - 25 to 75%
    * - TopMetal1
      - 28.81%
@@ -597,12 +602,12 @@ GDS against the kit's figures. Run 23's filled GDS (release 1.1), by layer (wind
      -
      -
 
-Activ, the layer with the least margin, stands at 35.23% against the 35%
-global minimum, a margin of 0.23 points (35.36% on release 1.0's layout);
-the metals are 12 to 17 points above their minimum and 8 to 13 under their
-maximum. Before fill, on run 23's layout, Metal1 to Metal5 stood at 4.2 to
-24.5% globally (windows down to 0.8%), TopMetal1 at 7.3% and Activ at
-31.0%.
+Activ, the layer with the least margin, stands at 35.31% against the 35%
+global minimum, a margin of 0.31 points (35.23% on release 1.1's layout);
+the metals are 12 to 16 points above their minimum and 9 to 13 under their
+maximum. Before fill, on run 25's layout, Metal1 to Metal5 stood at 4.4 to
+24.8% globally (windows down to 0.9%), TopMetal1 at 7.3% and Activ at
+31.1%.
 
 The kit's density rules ran on run 20's filled GDS (release 1.0), inside the sign-off's
 drc of that run and again with the extra rules (run record Closure and
@@ -676,12 +681,12 @@ Notes on the views:
   hand-off SDC holds the budgets as plain delays from the clock ports, one
   file for each mode and corner, and its first line names both. A file must
   be used only at its own corner, with that corner's timing model. Read at
-  the fast corner, a slow-corner file gives hold budgets about 0.98 ns
-  optimistic on clk and 1.03 ns on axil_clk (run 23).
+  the fast corner, a slow-corner file gives hold budgets about 0.97 ns
+  optimistic on clk and 1.05 ns on axil_clk (run 25).
 
 Each hand-off SDC is read in a session without the sign-off procedures and
 its port times are compared with the committed constraints at the same
-corner, on the final layout of run 23:
+corner, on the final layout of run 25:
 
 .. list-table::
    :header-rows: 1
@@ -697,19 +702,20 @@ corner, on the final layout of run 23:
    * - wve_func_fast.sdc
      - 752
      - 203
-     - 0.000001
-   * - wve_shift.sdc (slow)
-     - 801
-     - 235
      - 0.000002
+   * - wve_shift.sdc (slow)
+     - 800
+     - 237
+     - 0.000004
    * - wve_shift_fast.sdc
-     - 801
-     - 235
+     - 800
+     - 237
      - 0.000002
 
 Every port of a clock group moves by the same amount from the slow to the
-fast file: input delays by -0.975 (min) and -1.097 ns (max) on clk and by
--1.031 and -1.153 ns on axil_clk, and output delays by the opposite amounts.
+fast file: input delays by -0.967 (min) and -1.081 ns (max) on clk and by
+-1.049 and -1.172 ns on axil_clk, and output delays by the opposite amounts
+(run 25).
 
 Timing models against flat timing
 ---------------------------------
@@ -719,7 +725,7 @@ and SPEF in the same corner, one corner a session. Setup and hold are
 counted from the clock edge at the port without uncertainty, and every
 figure is the mean over the group, with the largest single-port difference
 beside it. Differences are the model's figure minus the flat one. The
-tables are those that ``make handoff`` wrote for run 23:
+tables are those that ``make handoff`` wrote for run 25:
 
 .. list-table:: Timing model against flat timing, slow corner
    :header-rows: 1
@@ -734,87 +740,87 @@ tables are those that ``make handoff`` wrote for run 23:
    * - s_pix_* inputs
      - setup
      - 51
-     - 1.3255
-     - 1.3255
-     - -0.0000
-     - 0.0001
+     - 1.7704
+     - 1.7657
+     - 0.0047
+     - 0.0047
    * - s_pix_* inputs
      - hold
      - 51
-     - 1.3079
-     - 1.3079
-     - 0.0000
+     - 1.2564
+     - 1.2564
+     - -0.0000
      - 0.0000
    * - m_cs_tready
      - setup
      - 1
-     - 0.9984
-     - 0.9984
-     - 0.0000
-     - 0.0000
+     - 1.1704
+     - 1.1704
+     - -0.0000
+     - -0.0000
    * - m_cs_tready
      - hold
      - 1
-     - 1.2186
-     - 1.2186
+     - 1.2714
+     - 1.2715
      - -0.0000
      - -0.0000
    * - s_axil_* inputs
      - setup
      - 65
-     - 2.0347
-     - 2.0345
-     - 0.0002
-     - 0.0025
+     - 2.7214
+     - 2.7204
+     - 0.0010
+     - 0.0080
    * - s_axil_* inputs
      - hold
      - 65
-     - 1.3291
-     - 1.3291
+     - 1.3653
+     - 1.3653
      - 0.0000
-     - -0.0000
+     - 0.0000
    * - m_cs_* outputs
      - clock to output, max
      - 67
-     - 2.9036
-     - 2.9021
-     - 0.0015
+     - 3.7666
+     - 3.7660
+     - 0.0006
      - 0.0019
    * - m_cs_* outputs
      - clock to output, min
      - 67
-     - 2.3499
-     - 2.3500
+     - 2.3522
+     - 2.3522
+     - -0.0000
      - -0.0001
-     - -0.0016
    * - s_pix_tready
      - clock to output, max
      - 1
-     - 4.6493
-     - 4.6488
-     - 0.0005
-     - 0.0005
+     - 5.1436
+     - 5.1389
+     - 0.0047
+     - 0.0047
    * - s_pix_tready
      - clock to output, min
      - 1
-     - 3.3107
-     - 3.3107
+     - 3.2009
+     - 3.2010
      - -0.0001
      - -0.0001
    * - s_axil_* outputs
      - clock to output, max
      - 41
-     - 5.2757
-     - 5.2691
+     - 5.2677
+     - 5.2611
      - 0.0066
      - 0.0066
    * - s_axil_* outputs
      - clock to output, min
      - 41
-     - 2.3697
-     - 2.3698
+     - 2.4022
+     - 2.4023
      - -0.0001
-     - -0.0001
+     - -0.0013
 
 .. list-table:: Timing model against flat timing, fast corner
    :header-rows: 1
@@ -829,85 +835,85 @@ tables are those that ``make handoff`` wrote for run 23:
    * - s_pix_* inputs
      - setup
      - 51
-     - 0.4769
-     - 0.4769
-     - -0.0000
-     - 0.0002
+     - 0.7046
+     - 0.7023
+     - 0.0024
+     - 0.0024
    * - s_pix_* inputs
      - hold
      - 51
-     - 0.6859
-     - 0.6859
-     - 0.0000
+     - 0.6669
+     - 0.6669
+     - -0.0000
      - -0.0000
    * - m_cs_tready
      - setup
      - 1
-     - 0.3349
-     - 0.3349
+     - 0.4389
+     - 0.4389
      - -0.0000
      - -0.0000
    * - m_cs_tready
      - hold
      - 1
-     - 0.6635
-     - 0.6635
-     - 0.0000
-     - 0.0000
+     - 0.6354
+     - 0.6354
+     - -0.0000
+     - -0.0000
    * - s_axil_* inputs
      - setup
      - 65
-     - 0.8034
-     - 0.8031
-     - 0.0003
-     - 0.0028
+     - 1.0883
+     - 1.0865
+     - 0.0018
+     - 0.0051
    * - s_axil_* inputs
      - hold
      - 65
-     - 0.5683
-     - 0.5683
+     - 0.6016
+     - 0.6016
      - -0.0000
      - 0.0000
    * - m_cs_* outputs
      - clock to output, max
      - 67
-     - 1.3599
-     - 1.3589
-     - 0.0010
-     - 0.0012
+     - 1.6551
+     - 1.6543
+     - 0.0008
+     - 0.0015
    * - m_cs_* outputs
      - clock to output, min
      - 67
-     - 1.1052
-     - 1.1053
+     - 1.0621
+     - 1.0621
      - -0.0000
-     - -0.0008
+     - -0.0001
    * - s_pix_tready
      - clock to output, max
      - 1
-     - 2.0696
-     - 2.0691
-     - 0.0005
-     - 0.0005
+     - 2.2548
+     - 2.2542
+     - 0.0006
+     - 0.0006
    * - s_pix_tready
      - clock to output, min
      - 1
-     - 1.4863
-     - 1.4863
+     - 1.4289
+     - 1.4290
      - -0.0001
      - -0.0001
    * - s_axil_* outputs
      - clock to output, max
      - 41
-     - 2.2060
-     - 2.2045
+     - 2.2070
+     - 2.2056
      - 0.0015
      - 0.0015
    * - s_axil_* outputs
      - clock to output, min
      - 41
-     - 1.0121
-     - 1.0122
+     - 1.0241
+     - 1.0242
      - -0.0001
      - -0.0001
 
@@ -915,8 +921,9 @@ The check allows a model to be at most 0.002 ns more optimistic than flat
 timing, the rounding of its tables, because optimism is what would hide a
 failure at the chip. It allows up to 0.100 ns of pessimism. The outputs'
 pessimism comes from interpolation, since the 10 fF load lies between the
-tables' 3.4 and 39 fF points. In run 23 the largest pessimism of any port
-is 0.007 ns, on the AXI4-Lite outputs' clock to output. In run 20 the
+tables' 3.4 and 39 fF points. In run 25 the largest difference of any port
+is 0.008 ns of pessimism, on the AXI4-Lite inputs' setup (0.007 ns on the
+AXI4-Lite outputs' clock to output in run 23). In run 20 the
 AXI4-Lite inputs were up to 0.035 ns pessimistic on hold at the slow corner,
 where their decode paths reconverge; we did not find the cause in the model
 writer. A model of the wrong corner misses by hundreds of picoseconds.

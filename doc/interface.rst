@@ -1,6 +1,6 @@
-===============================
+===================================
 Mandala-WVE interface specification
-===============================
+===================================
 
 The block has a pixel input, a codestream output, a configuration port and
 scan. A self-test of its eight SRAMs runs through the configuration port. This document gives what is seen at these ports and in the registers,

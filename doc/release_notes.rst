@@ -2,6 +2,123 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is the hard macro of Mandala-WVE built from commit a4107df, and it is signed off.
+Run 25 built it from a clean checkout of that commit with an empty build folder:
+``make signoff SIGNOFF_FLAGS=--record``, then ``signoff run signoff/wve.toml --release`` on
+the same build, then ``make handoff``.
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record (57 minutes)
+    SIGNOFF PASS wve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-check scan_shift, xcheck, floorplan, insertion, reset_reach: PASS
+
+    make bist-power (5 minutes)
+    bist-power: PASS 93.90 mW (8 SRAMs 81.60 mW), VDD drop 0.0736%, VSS drop 0.0632% (share 0.5%)
+
+    signoff run signoff/wve.toml --release (44 minutes)
+    SIGNOFF PASS wve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    make handoff (1.5 minutes)
+    hand-off views: PASS
+
+What changed
+------------
+
+- A self-test of the eight SRAMs: wve_mbist runs March C- with a solid and an alternating data
+  background through the SRAMs' BIST ports, and each wve_sram registers the command beside its
+  macro and compares the read at its read-data register. It takes 20,490 clk cycles (184.0 us).
+  Four registers start it and give a fail bit for each SRAM and the SRAM and word address of
+  the first failure (interface specification, section Memory self-test). No port was added.
+- No frame starts while the test runs, and a start is refused while CTRL.ENABLE is 1, a frame
+  is busy or a test runs. The outcome of every case where the test meets coding or a reset is
+  in the interface specification.
+- Shift mode times scan_en as an input with the shift budget, so the capture paths at 25 MHz
+  and the scan-enable tree are timed; test_mode stays held.
+- 48 groups of 12 spare cells (gates and two flip-flops each, 10,973 um2 with their ties) are
+  spread over the standard-cell area (integration notes, section Spare cells).
+- The SRAMs' A_BIST_CLK pins are clock-tree sinks on the same early tap as A_CLK. The
+  registers on A_DOUT are placed beside their pins, and constant SRAM inputs share tie cells.
+- The outline, pins and pin order, floorplan, power grid and locked limits are release 1.1's.
+  The views keep their names; the register map has four more registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 23)
+     - release 1.2 (run 25)
+     - goal
+   * - synthesized cells
+     - 51,082
+     - 52,310
+     - at most 55,000
+   * - cell area (um2), spares included
+     - 1,203,038
+     - 1,249,624
+     - at most 1,260,000
+   * - power on the workload, typical corner, self-test idle (mW)
+     - 58.9
+     - 61.4
+     - at most 74
+   * - setup, func slow / hold, fast (ns)
+     - +0.368 / +0.112
+     - +0.343 / +0.115
+     - met
+   * - setup, shift slow (ns)
+     - +16.412, scan_en held at 1
+     - +13.985, scan_en timed
+     - met
+   * - clock insertion, slow, clk / axil_clk (ns)
+     - 2.157 / 2.028
+     - 2.156 / 2.063
+     - at most 2.7
+   * - decision time (cycles), pixels a cycle
+     - 29, 2.0
+     - 29, 2.0
+     - at most 32, at least 2.0
+   * - placed cells
+     - 63,776
+     - 66,536
+     -
+   * - static drop on VDD, workload / self-test
+     - 0.076% / none
+     - 0.073% / 0.074%
+     - block's share 0.5%
+   * - SRAM self-test
+     - none
+     - 20,490 cycles, 93.9 mW
+     -
+
+Known limitations
+-----------------
+
+- The self-test reports the first failing word and SRAM, not the bit, pass or element. It does
+  not exercise each SRAM's functional port (its input multiplexer), which the coding of a frame
+  covers; intra-word coupling that needs one bit to change while another holds, linked faults
+  and retention are not detected (block specification, section Memory self-test).
+- The eight SRAMs access in the same cycle during the test, about 0.7 nC in the first 1 to
+  2 ns after each clk edge; the chip's decoupling must take it.
+- The self-test's power is measured with the timer's conditional SRAM tables, which likely
+  read about 19 mW low.
+- A line paced at the pixel rate is held off for up to about 165 cycles (interface
+  specification, section Line pacing).
+- The timing models describe functional mode only.
+- Four mutants survive the main testbench; no legal input at the ports shows them
+  (tb/mutants.rst). The equivalence check of the placed netlist runs with
+  ``golden_x: dont_care``.
+
+What was not run
+----------------
+
+- Magic's full DRC rules were not run. The kit's extra DRC rules ran apart on the final GDS
+  (862 rules, 0 markers, in 2 hours 7 minutes, on a GDS with the same MD5, 80e73c46376959daa370a37c31c3f05f).
+- The chip's router was not run on the abstract, and no chip was built around the block.
+- The stricter antenna check on nets that cross the block's edge was not run.
+
 Release 1.1
 ===========
 

@@ -1,6 +1,6 @@
-==============================
+===============================
 Mandala-WVE block specification
-==============================
+===============================
 
 Mandala-WVE is the wavelet video encoder of the display-link controller. It
 takes 24-bit RGB at 1080p60, two pixels a cycle, and sends a constant-rate

@@ -276,6 +276,18 @@ checks' own counts in the records.
      - 0 (sign-off: 0 of the main rules)
      - 1,249,625
      - `self-test layout <self_test_layout.rst>`_
+   * - 25
+     - RTL of a4107df, 52,310 cells; ``make signoff`` with ``--record``, ``make bist-power``
+       and ``--release`` from a clean checkout of a4107df
+     - whole sign-off, SIGNOFF PASS with goals 6 of 6, release run SIGNOFF PASS (record 18 of 18); own checks,
+       self-test power and hand-off check pass
+     - +0.343
+     - 0.00
+     - +0.115
+     - 0
+     - 0 (sign-off: 0 of the main rules; 0 of 862 with the extra rules, run apart)
+     - 1,249,624
+     - `release 1.2 <release_1_2.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
