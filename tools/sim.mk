@@ -80,3 +80,83 @@ define window_vcd
 timeout 1800 poppy sim $(addprefix --top ,$(1)) --seed 1 --threads 1 --build-threads $(VERIF_THREADS) -nospecify \
   $(SIM_MODELS) $(2) +vcd=$(3) > $(4) 2>&1
 endef
+
+# UNIT BENCHES
+# Every run of tests/unit/runs.txt is a target of its own that always ends well and leaves its
+# verdict in a result file, so that one failing run stops no other under make -j. The unit target
+# then gives one line a bench and fails on any run that did not pass.
+UNIT := build/unit
+UNIT_THREADS ?= 4
+UNIT_TIMEOUT ?= 600
+UNIT_TABLE_RUNS := $(shell awk -F' *[|] *' '/^[a-z]/ {print $$1 "/" $$2}' tests/unit/runs.txt)
+UNIT_BENCHES ?= $(sort $(patsubst tests/unit/%/,%,$(wildcard tests/unit/*/)) $(patsubst %/,%,$(dir $(UNIT_TABLE_RUNS))))
+UNIT_RUNS := $(filter $(addsuffix /%,$(UNIT_BENCHES)),$(UNIT_TABLE_RUNS))
+
+# Lines that fail a run whatever its exit: the benches' own words, and the simulator's reports of
+# an error, a fatal stop, a build error and a vector file it could not open
+UNIT_FAIL_LINES := FAIL|MISMATCH|ERROR|^FATAL: |: error: |Unable to open
+
+.PHONY: unit
+
+$(UNIT)/%.result: FORCE
+	@mkdir -p $(@D)
+	@rm -rf $(UNIT)/$* $(UNIT)/$*.log $@
+	@bench=$(*D); path=$(UNIT)/$*; log=$(UNIT)/$*.log; : > $$log; \
+	IFS='|' read -r top vectors plusargs < <(awk -F' *[|] *' -v bench=$(*D) -v run=$(*F) \
+	  '{sub(/ +$$/, "")} $$1 == bench && $$2 == run {print $$3 "|" $$4 "|" $$5}' tests/unit/runs.txt) || true; \
+	IFS='|' read -r parameters pass < <(awk -F' *[|] *' -v top="$$top" \
+	  '{sub(/ +$$/, "")} $$1 == top {print $$2 "|" $$3}' tests/unit/tops.txt) || true; \
+	if [ -z "$$top" ] || [ -z "$$pass" ]; then echo "FAIL (top or pass line not in the tables)" > $@; exit 0; fi; \
+	if [ "$$parameters" = - ]; then parameters=; fi; \
+	if [ "$$plusargs" = - ]; then plusargs=; fi; \
+	\
+	code=0; \
+	if [ "$$vectors" != - ]; then \
+	  SECONDS=0; \
+	  echo "$$ $(PYTHON) tests/unit/$$bench/$${vectors//@/$$path}" >> $$log; \
+	  PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tests/unit/$$bench/$${vectors//@/$$path} >> $$log 2>&1 || code=$$?; \
+	  echo "vectors: $$SECONDS s" >> $$log; \
+	  if [ $$code -ne 0 ]; then echo "FAIL (vectors: exit $$code)" > $@; exit 0; fi; \
+	  if [ ! -s $$path ] && [ -z "$$(ls -A $$path 2>/dev/null)" ]; then echo "FAIL (no vectors in $$path)" > $@; exit 0; fi; \
+	fi; \
+	\
+	options=; \
+	for name in $$parameters; do options+=" -G $$name=$${!name}"; done; \
+	command="poppy sim --top $$top$$options --seed 1 --threads 1 --build-threads $(UNIT_THREADS) -nospecify \
+	  $(SIM_MODELS) $(RTL_FILES) $$(echo tests/unit/$$bench/*.sv) $${plusargs//@/$$path}"; \
+	echo "$$ timeout $(UNIT_TIMEOUT) $$command" >> $$log; \
+	SECONDS=0; \
+	timeout $(UNIT_TIMEOUT) $$command >> $$log 2>&1 || code=$$?; \
+	echo "simulation: $$SECONDS s, exit $$code" >> $$log; \
+	\
+	reasons=(); \
+	if [ $$code -eq 124 ]; then reasons+=("time-out after $(UNIT_TIMEOUT) s"); \
+	elif grep -q ': error: ' $$log; then reasons+=("build error"); \
+	elif [ $$code -ne 0 ]; then reasons+=("exit $$code"); fi; \
+	failures=$$(grep -Ec '$(UNIT_FAIL_LINES)' $$log || true); \
+	if [ $$failures -ne 0 ]; then reasons+=("$$failures failure lines"); fi; \
+	if ! grep -Eq "$$pass" $$log; then reasons+=("no pass line"); fi; \
+	if [ $${#reasons[@]} -eq 0 ]; then echo pass > $@; \
+	else (IFS=,; echo "FAIL ($${reasons[*]})" | sed 's/,/, /g') > $@; fi
+
+unit: $(addprefix $(UNIT)/,$(addsuffix .result,$(UNIT_RUNS)))
+	@status=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  count=0; reasons=; log=; \
+	  for run in $(UNIT_RUNS); do \
+	    if [ "$${run%%/*}" != $$bench ]; then continue; fi; \
+	    count=$$((count + 1)); \
+	    result=$$(head -1 $(UNIT)/$$run.result 2>/dev/null || true); \
+	    if [ "$$result" = pass ]; then continue; fi; \
+	    result=$${result:-FAIL (no result)}; \
+	    result=$${result#FAIL (}; \
+	    reasons+="$${reasons:+; }$${run#*/}: $${result%)}"; \
+	    log=$${log:-$(UNIT)/$$run.log}; \
+	  done; \
+	  if [ $$count -eq 0 ]; then reasons="no run in tests/unit/runs.txt"; log=tests/unit/runs.txt; fi; \
+	  if [ -z "$$reasons" ]; then echo "unit $$bench: pass"; \
+	  else echo "unit $$bench: FAIL ($$reasons) see $$log"; status=1; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "unit: $(words $(UNIT_BENCHES)) benches, $(words $(UNIT_RUNS)) runs, all pass"; \
+	else echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches FAIL"; fi; \
+	exit $$status
