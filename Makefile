@@ -168,14 +168,14 @@ bench-mutants:
 	signoff run signoff/wve.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
 # CI
-# The two halves of the function checks run beside the flow to placement and its checks, which
-# keep their order. Each half builds its benches two at a time on four cores each, where one
-# long compile of the main bench sets the pace.
+# The two halves of the function checks run beside the unit benches, the flow to placement and its
+# checks, which keep their order. Each half builds its benches two at a time on four cores each,
+# where one long compile of the main bench sets the pace.
 ci:
 	$(MAKE) -j3 --output-sync=recurse bench-runs bench-mutants ci-flow
 
 ci-flow:
-	$(MAKE) -j1 model-test xcheck flow-ci check-floorplan equivalence early scan-shift reset-check
+	$(MAKE) -j1 model-test xcheck unit flow-ci check-floorplan equivalence early scan-shift reset-check
 
 # PICTURE
 image: doc/layout.png

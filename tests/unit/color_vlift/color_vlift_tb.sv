@@ -90,6 +90,7 @@ module color_vlift_tb;
     .clk      (lift_clk),
     .sram_clk (clk),
     .rst_n    (rst_n),
+    .test_mode(1'b0),
     .pix_valid(pix_valid),
     .pix_flush(pix_flush),
     .pix_beat (pix_beat),
@@ -99,7 +100,9 @@ module color_vlift_tb;
     .vl_first (vl_first),
     .vl_last  (vl_last),
     .vl_low   (vl_low),
-    .vl_high  (vl_high)
+    .vl_high  (vl_high),
+    .bist     ('0),
+    .bist_mismatch()
   );
 
   // SETTINGS AND VECTORS

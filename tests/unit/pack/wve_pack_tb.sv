@@ -76,6 +76,7 @@ module wve_pack_tb;
   wve_pbuf u_pbuf (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_mode(1'b0),
     .wr_valid (wr_valid),
     .wr_bank  (wr_bank),
     .wr_addr  (wr_addr),
@@ -83,7 +84,9 @@ module wve_pack_tb;
     .rd_valid (rd_valid),
     .rd_bank  (rd_bank),
     .rd_addr  (rd_addr),
-    .rd_data  (rd_data)
+    .rd_data  (rd_data),
+    .bist     ('0),
+    .bist_mismatch()
   );
 
   wve_pack u_pack (
