@@ -871,9 +871,42 @@ strips with their ends turned:
      - west
 
 About 150 pins of each turned SRAM face the end of the strip SRAM beside it,
-so each of the four junctions has a channel of 80 um kept free of logic.
-Every SRAM has a halo. The middle opening between the strip halves holds the
-tally, the allocator and the register file, and the south pins and the clock
+so each of the four junctions has a channel of 80 um for their escape. Each
+SRAM has a halo of 20 um without rows, which leaves 40 um of rows in the
+middle of a channel. The channel holds no logic except the read-data
+registers of the 31 A_DOUT pins that face it and the tie cells of the
+constant inputs that face it. The registers stand in one column against the
+turned SRAM's halo, each opposite its pin (section SRAM read), and the ties
+stand just beyond them in the rows of their pins. The rest of the channel is
+a placement blockage, cut away only at those cells, so that every routing
+track in it stays for the pins.
+
+.. list-table:: One junction channel
+   :header-rows: 1
+
+   * - item
+     - count
+   * - vertical tracks, Metal2 and Metal4 at 0.48 um over 80 um
+     - 332
+   * - the same, left to the router after its reserves (35% of Metal2, 85% of
+       Metal4) and the via stacks of the two rails that cross the channel
+     - about 187
+   * - inputs facing the channel (A_DIN, A_BIST_DIN, A_BM, A_BIST_BM)
+     - 126
+   * - of them tied, with their ties inside the channel (every bit mask)
+     - at least 62
+   * - read-data outputs (register Q) leaving the channel
+     - 31
+   * - clock leaves, scan enable, scan chain and the registers' reset ties
+     - about 30
+
+The 31 read registers take 1,970 um2 of the 14,260 um2 of rows in a channel.
+A_DOUT pins of a turned SRAM lie 11.24 um apart, three rows, so each register
+has the row opposite its pin. With a tie outside the channel every tied pin
+would take its own vertical track for up to 360 um, about 60 tracks at each
+mouth.
+
+The middle opening between the strip halves holds the tally, the allocator and the register file, and the south pins and the clock
 root use it. Color transform and vertical lifting lie to the west, the
 horizontal lifting and grouping toward the middle, and the packer to the
 east.
@@ -928,6 +961,27 @@ register. Nothing may stand between A_DOUT and that register, which is why
 the register sits in wve_sram and the bank select comes after it. Clocking
 each SRAM about 0.5 ns ahead of the registers around it adds that much to the
 read.
+
+The layout places each read-data register opposite its A_DOUT pin, just
+outside the halo, before global placement, and keeps it there (FIRM). The
+A_DOUT nets are kept from repair from that point, so the register is the
+only cell on each net. Every register must lie within 60 um of its pin,
+from the register's centre to the pin's centre along x plus y. The limit
+comes from the load rather than the time:
+
+- The macro's A_DOUT may drive 64 fF, and the layout keeps to 48 fF, three
+  quarters of it. Less the register's 2.6 fF, that leaves 45 fF of wire,
+  about 260 um at 0.17 fF/um.
+- At the slow corner each fF adds 1.9 ps to the macro's clock-to-A_DOUT
+  (Liberty), and 260 um of wire adds about 13 ps of its own, so even that
+  wire takes only about 0.1 ns of the 0.64 ns.
+- 60 um is under a quarter of 260 um. A route twice the Manhattan length
+  stays under half of 48 fF, and the rest is margin for a later change.
+
+The halo and half a register take 29 um of the 60 um at a turned SRAM and
+23 um at a strip SRAM. The floorplan check holds the final layout to the
+limit and to one cell on each A_DOUT net, and the sign-off's capacitance
+figures give the load.
 
 SRAM input hold
 ---------------

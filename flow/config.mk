@@ -33,6 +33,8 @@ export CORE_MARGIN := 10
 export DIE_SIZE ?= 3000.96 2309.58
 export MAX_PLACED_UTILIZATION := 60
 export SRAM_HALO := 20
+# Width of the read registers beside a turned SRAM (the scan flip-flop), for the ties beyond them.
+export READ_COLUMN := 16.8
 export JUNCTION_CHANNEL := 80
 
 # PINS

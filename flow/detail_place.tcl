@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/channels.tcl
 set reports [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $reports
 
@@ -55,9 +56,60 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
+# channel_site SRAM TIE X Y: lower left corner and orientation for a tie of a pin that faces a
+# junction channel, in the pin's row just beyond the column of read registers, or an empty string
+# for a pin that faces no channel. Legalized out of the channel, a tie had a wire of up to 360 um
+# to its pins, and the channels' mouths overflowed with them.
+set tie_boxes {}
+proc channel_site {sram tie x y} {
+    set box [$sram getBBox]
+    set edges [list [expr {abs($x - [$box xMin])}] west [expr {abs($x - [$box xMax])}] east \
+        [expr {abs($y - [$box yMin])}] south [expr {abs($y - [$box yMax])}] north]
+    set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    set beyond [ord::microns_to_dbu [expr {$::env(SRAM_HALO) + 1.0 + $::env(READ_COLUMN) + 0.48}]]
+    set width [[$tie getMaster] getWidth]
+    switch $side {
+        east { set left [expr {[$box xMax] + $beyond}] }
+        west { set left [expr {[$box xMin] - $beyond - $width}] }
+        default { return "" }
+    }
+    if {[blockage_at [expr {$left + $width / 2}] $y] eq ""} {
+        return ""
+    }
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {$left >= [$row_box xMin] && $left + $width <= [$row_box xMax]} {
+            lappend rows [list [expr {abs([$row_box yMin] + [$row_box dy] / 2 - $y)}] $row]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $rows] {
+        set row [lindex $candidate 1]
+        set row_box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set sites [expr {($left - [$row_box xMin]) / $site_width + ($side eq "east")}]
+        set site_x [expr {[$row_box xMin] + $sites * $site_width}]
+        set place [list $site_x [$row_box yMin] [expr {$site_x + $width}] [$row_box yMax]]
+        set free 1
+        foreach other $::tie_boxes {
+            if {[lindex $place 0] < [lindex $other 2] && [lindex $other 0] < [lindex $place 2]
+                    && [lindex $place 1] < [lindex $other 3] && [lindex $other 1] < [lindex $place 3]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend ::tie_boxes $place
+            return [list $site_x [$row_box yMin] [$row getOrient]]
+        }
+    }
+    error "no row in the junction channel for the tie of [$sram getName]"
+}
+
 set index 0
 set tied 0
 set removed 0
+set channel_ties 0
 foreach inst $srams {
     # Constant inputs in the order of their place along the pin edge
     set pins [dict create 0 {} 1 {}]
@@ -105,8 +157,19 @@ foreach inst $srams {
                 incr tied
             }
             lassign [lindex $run [expr {[llength $run] / 2}]] term x y
-            $tie setLocation $x $y
-            $tie setPlacementStatus PLACED
+            set site [channel_site $inst $tie $x $y]
+            if {$site eq ""} {
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+            } else {
+                lassign $site x y orient
+                $tie setOrient $orient
+                $tie setLocation $x $y
+                $tie setPlacementStatus FIRM
+                carve $tie
+                $tie_net setDoNotTouch 1
+                incr channel_ties
+            }
             incr index
             foreach name [lsort -unique $old_nets] {
                 set net [$block findNet $name]
@@ -117,7 +180,7 @@ foreach inst $srams {
         }
     }
 }
-puts "SRAM constant inputs: $tied on $index tie cells, cells removed behind them: $removed"
+puts "SRAM constant inputs: $tied on $index tie cells ($channel_ties of them in junction channels), cells removed behind them: $removed"
 
 # REPAIR
 # Both modes hold the scan ports by case analysis, which hides them from port buffering and from
@@ -129,6 +192,10 @@ repair_design
 read_sdc $::env(SDC_FUNC)
 
 # LEGAL PLACEMENT
+# The register file's decode lies beside the AXI4-Lite ports at about 73% of the row space within
+# 75 um, and the cells of the repair on routed wires overflowed one gcell edge there by a track.
+# Its cells keep one free site to their right.
+set_placement_padding -instances [get_cells u_regs/*] -right 1
 detailed_placement
 check_placement -verbose
 

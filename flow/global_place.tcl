@@ -1,11 +1,5 @@
 source flow/setup.tcl
-
-# GLOBAL PLACEMENT
-set options [list -density $::env(PLACE_DENSITY)]
-if {$::env(TIMING_DRIVEN)} {
-    lappend options -timing_driven
-}
-global_placement {*}$options
+source flow/channels.tcl
 
 # PLACES BESIDE SRAM PINS
 # pin_target BOX TERM REACH: the point REACH outside the macro edge nearest the pin, opposite it
@@ -52,6 +46,7 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set rows {}
 set taken [dict create]
+set fitted [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
@@ -68,8 +63,10 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# free_site INST LOCATION: cost, x, y, orientation and row of the free sites nearest LOCATION
-proc free_site {inst location} {
+# free_site INST LOCATION [SPANS]: cost, x, y, orientation and row of the free sites nearest
+# LOCATION, outside the spans taken in that dictionary
+proc free_site {inst location {spans taken}} {
+    upvar #0 $spans taken
     lassign $location x y
     set width [[$inst getMaster] getWidth]
     set best {}
@@ -82,8 +79,8 @@ proc free_site {inst location} {
             continue
         }
         set spans {}
-        if {[dict exists $::taken $index]} {
-            set spans [lsort -integer -index 0 [dict get $::taken $index]]
+        if {[dict exists $taken $index]} {
+            set spans [lsort -integer -index 0 [dict get $taken $index]]
         }
         lappend spans [list $x1 $x1]
         set start $x0
@@ -112,12 +109,74 @@ proc free_site {inst location} {
     return $best
 }
 
-proc fit {inst location} {
-    lassign [free_site $inst $location] cost x y orient index
+proc fit {inst location {spans taken}} {
+    lassign [free_site $inst $location $spans] cost x y orient index
     $inst setOrient $orient
     $inst setLocation $x $y
-    dict lappend ::taken $index [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    set span [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    dict lappend ::taken $index $span
+    dict lappend ::fitted $index $span
 }
+
+# SRAM READ REGISTERS
+# The read leaves about 0.64 ns for the A_DOUT wire (block specification, section SRAM read), and
+# nothing may stand between the pin and its register. Each read register is fitted opposite its
+# pin, just outside the halo, before global placement and kept there. Left to timing-driven
+# placement, the registers of the pins that face a junction channel went up to 400 um away, and
+# the placement's repair then put a buffer on the longest A_DOUT nets. The nets are kept from
+# repair from here on.
+set reads {}
+foreach inst $srams {
+    set box [$inst getBBox]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![string match A_DOUT* [[$term getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        $net setDoNotTouch 1
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load getInst] ne $inst} {
+                lappend loads [$load getInst]
+            }
+        }
+        set cell [lindex $loads 0]
+        if {[llength $loads] != 1 || ![[$cell getMaster] isSequential]} {
+            error "[$inst getName] [[$term getMTerm] getName] drives [llength $loads] cells, not one register"
+        }
+        set target [pin_target $box $term $reach]
+        set location [beside $cell $target]
+        set channel [blockage_at {*}[lrange $target 0 1]]
+        set spans [expr {$channel eq "" ? "taken" : "fitted"}]
+        lappend reads [list [lindex [free_site $cell $location $spans] 0] $cell $location $spans $channel]
+    }
+}
+
+# The registers farthest from free rows go first.
+set channel_cells {}
+foreach read [lsort -integer -decreasing -index 0 $reads] {
+    lassign $read cost cell location spans channel
+    fit $cell $location $spans
+    $cell setPlacementStatus FIRM
+    if {$channel ne ""} {
+        lappend channel_cells $cell
+    }
+}
+puts "SRAM read registers fitted beside their pins: [llength $reads], [llength $channel_cells] of them in junction channels"
+
+# JUNCTION CHANNELS
+# A channel stays a placement blockage except at the read registers fitted into it, so that no
+# other cell is placed there and its tracks stay free for the pins.
+foreach cell $channel_cells {
+    carve $cell
+}
+
+# GLOBAL PLACEMENT
+set options [list -density $::env(PLACE_DENSITY)]
+if {$::env(TIMING_DRIVEN)} {
+    lappend options -timing_driven
+}
+global_placement {*}$options
 
 # SELF-TEST COMMAND REGISTERS
 # The command registers are placed by the wide command bus from the self-test controller, up to
@@ -194,48 +253,12 @@ foreach inst $srams {
     }
 }
 
-# SRAM READ REGISTERS
-# The read leaves about 0.64 ns for the A_DOUT wire (block specification, section SRAM read), and
-# the upper bits that only the self-test compares have no logic of their own to pull their
-# registers toward the pins. Each cell that an A_DOUT pin drives goes opposite its pin, just
-# outside the halo. That is the read register, or the buffer that timing-driven placement put in
-# front of it. The A_DOUT nets are kept from repair, because later repairs put a buffer on the
-# longest of them at the pin, and legalization placed it farther out than the load it was meant
-# to relieve.
-set reads {}
-foreach inst $srams {
-    set box [$inst getBBox]
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {![string match A_DOUT* [[$term getMTerm] getName]] || $net eq "NULL"} {
-            continue
-        }
-        $net setDoNotTouch 1
-        set target [pin_target $box $term $reach]
-        foreach load [$net getITerms] {
-            set cell [$load getInst]
-            if {$cell eq $inst || ![$load isInputSignal]} {
-                continue
-            }
-            set location [beside $cell $target]
-            lappend reads [list [lindex [free_site $cell $location] 0] $cell $location]
-        }
-    }
-}
-
 # FITTING
-# The command registers go first, each SRAM's in the order of its pins. The A_DOUT loads follow,
-# the farthest from free rows first. A corner SRAM has 32 pins that face its junction channel,
-# with up to 350 um of wire to the channel's mouth and little margin to the pin's load limit, and
-# legalization alone had put some of their loads 470 um away. The cells between the command
-# registers and their pins come last and are not made FIRM.
+# The command registers go first, each SRAM's in the order of its pins, into the rows that the
+# read registers left. The cells between the command registers and their pins come last and are
+# not made FIRM.
 foreach place [lsort -integer -index 0 $commands] {
     lassign $place position cell location
-    fit $cell $location
-    $cell setPlacementStatus FIRM
-}
-foreach place [lsort -integer -decreasing -index 0 $reads] {
-    lassign $place cost cell location
     fit $cell $location
     $cell setPlacementStatus FIRM
 }
@@ -244,7 +267,6 @@ foreach place [lsort -integer -index 0 $between] {
     fit $cell $location
 }
 puts "SRAM self-test command registers fitted beside their pins: [llength $commands], with [llength $between] cells between them and the pins"
-puts "SRAM read-data loads fitted beside their pins: [llength $reads]"
 
 # CONSTRAINT CHECK
 check_setup -unconstrained_endpoints -verbose

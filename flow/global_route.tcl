@@ -44,8 +44,15 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 # GLOBAL ROUTE
-# No overflow is accepted, so the stage fails on congestion.
+# The router ends with some overflow left rather than stop, so the stage fails on its report.
+proc check_overflow {report} {
+    if {[file exists $report] && [file size $report] > 0} {
+        error "global route left overflow, see $report"
+    }
+}
+file delete {*}[glob -nocomplain $reports/congestion*.rpt]
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+check_overflow $reports/congestion.rpt
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
@@ -61,6 +68,7 @@ repair_timing -setup
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_overflow $reports/congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)

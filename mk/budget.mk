@@ -27,7 +27,7 @@ gate-slack: $(FINAL).def $(FINAL).spef scripts/gate_enable_slack.tcl
 
 # Slack of every timed A_BIST input of the SRAMs on the final layout, both kinds at each corner,
 # each corner in a session of its own.
-.PHONY: bist-slack
+.PHONY: bist-slack read-paths
 
 bist-slack: $(FINAL).def $(FINAL).spef scripts/bist_slack.tcl
 	mkdir -p $(FLOW)/reports
@@ -37,6 +37,19 @@ bist-slack: $(FINAL).def $(FINAL).spef scripts/bist_slack.tcl
 	    openroad -no_init -no_splash -threads 1 -exit scripts/bist_slack.tcl || exit 1; \
 	done > $(FLOW)/reports/bist_slack.rpt
 	grep -E '^(BIST|UNTIMED)' $(FLOW)/reports/bist_slack.rpt
+
+# SRAM READ PATHS
+# Load, wire and slack of every A_DOUT net, and the cells in front of the SRAM inputs, one corner
+# a session (block specification, section SRAM read). A net with another cell than its register
+# fails the run.
+read-paths: $(FINAL).def $(FINAL).spef scripts/read_paths.tcl
+	mkdir -p $(FLOW)/reports
+	for corner in slow fast; do \
+	  CORNER=$$corner LAYOUT_DEF=$(FINAL).def LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SPEF=$(FINAL).spef \
+	    PARASITICS_WORK=$(FLOW)/reports/read_paths_$$corner \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/read_paths.tcl || exit 1; \
+	done > $(FLOW)/reports/read_paths.rpt
+	grep -E '^(READ|INPUTS|OTHER)' $(FLOW)/reports/read_paths.rpt
 
 # SELF-TEST POWER
 # Power and static IR drop of the SRAM self-test on the final layout at the typical corner, from a

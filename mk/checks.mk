@@ -4,11 +4,12 @@
 # and gets a verdict line even when an earlier one failed.
 OWN ?= build/own
 OWN_REPORT = $(FLOW)/reports/own_checks.rpt
-OWN_CHECKS := scan_shift xcheck floorplan insertion reset_reach equivalence
+OWN_CHECKS := scan_shift xcheck floorplan insertion reset_reach equivalence read_paths unit
 OWN_TIMEOUT := 2400
 OWN_CLOCKS := clk axil_clk
 
-.PHONY: own-checks own-scan-shift own-xcheck own-floorplan own-insertion own-reset-reach own-equivalence
+.PHONY: own-checks own-scan-shift own-xcheck own-floorplan own-insertion own-reset-reach own-equivalence \
+  own-read-paths own-unit
 
 # A check that stops without a verdict of its own fails with the first fault its log names.
 own-checks:
@@ -164,4 +165,42 @@ own-equivalence:
 	  echo "FAIL $${reason:-exit $$status without a verdict, see $(OWN)/equivalence.txt}"; \
 	  (( status != 0 )) || status=1; \
 	fi > $(OWN)/verdicts/equivalence; \
+	exit $$status
+
+# SRAM READ PATHS
+# Every A_DOUT net drives its register alone, and its load at the slow corner stays within three
+# quarters of the macro's limit (block specification, section SRAM read).
+READ_LOAD_LIMIT := 48
+
+own-read-paths:
+	$(call own_need,read_paths,$(FINAL).def $(FINAL).spef)
+	status=0; \
+	$(MAKE) -s --no-print-directory read-paths > $(OWN)/read_paths.txt 2>&1 || status=$$?; \
+	cat $(OWN)/read_paths.txt; \
+	load=$$(sed -n 's/^READ slow load worst \([0-9.]*\) fF at \([^,]*\),.*/\1 \2/p' $(OWN)/read_paths.txt); \
+	pins=$$(sed -n 's/^READ slow \([0-9]*\) A_DOUT pins, \([0-9]*\) with another cell.*/\1 \2/p' $(OWN)/read_paths.txt); \
+	if (( status != 0 )); then \
+	  echo "FAIL $$(grep -m1 -E '^Error|^OTHER' $(OWN)/read_paths.txt || tail -1 $(OWN)/read_paths.txt)"; \
+	elif [[ -z $$load || -z $$pins ]]; then \
+	  echo "FAIL the load or the pin count of $(OWN)/read_paths.txt could not be read"; status=1; \
+	elif [[ $${pins#* } != 0 ]] || ! awk -v load=$${load%% *} 'BEGIN {exit !(load <= $(READ_LOAD_LIMIT))}'; then \
+	  echo "FAIL $${pins%% *} A_DOUT pins, $${pins#* } with another cell, worst load $${load%% *} fF at $${load#* } (at most $(READ_LOAD_LIMIT))"; \
+	  status=1; \
+	else \
+	  echo "PASS $${pins%% *} A_DOUT pins each on their register alone, worst load $${load%% *} fF at $${load#* } (at most $(READ_LOAD_LIMIT)) at the slow corner"; \
+	fi > $(OWN)/verdicts/read_paths; \
+	exit $$status
+
+# UNIT BENCHES
+own-unit:
+	status=0; \
+	$(MAKE) -s --no-print-directory -j4 unit UNIT_THREADS=1 > $(OWN)/unit.txt 2>&1 || status=$$?; \
+	cat $(OWN)/unit.txt; \
+	summary=$$(grep -m1 '^unit: ' $(OWN)/unit.txt || true); \
+	if (( status == 0 )) && [[ $$summary == *"all pass" ]]; then \
+	  echo "PASS $${summary#unit: }"; \
+	else \
+	  echo "FAIL $${summary:-exit $$status without a summary, see $(OWN)/unit.txt}"; \
+	  (( status != 0 )) || status=1; \
+	fi > $(OWN)/verdicts/unit; \
 	exit $$status

@@ -24,6 +24,7 @@ TIE_HIGH = "sg13g2_tiehi"
 PASS_THROUGH = {"A": "X"}
 COMMAND_REGISTERS = 16
 COMMAND_REACH = 60.0  # um, block specification, section Self-test bus
+READ_REACH = 60.0  # um, block specification, section SRAM read
 
 
 # READERS
@@ -322,7 +323,12 @@ def main():
                          f"{width:.1f} um wide (about {channel:.0f})")
         opening = boxes["P0"][0] - boxes["V2"][2]
         report.check("middle opening", opening > 2 * halo, f"{opening:.1f} um between the strip halves")
+    # A junction channel may hold the read registers of the turned SRAM whose pins face it, and
+    # tie cells that drive nothing but that SRAM's pins.
+    reads = read_loads(design, cells)
+    ties = sram_ties(design)
     intruders = defaultdict(int)
+    allowed = 0
     for name, component in components.items():
         macro = cells.get(component["master"])
         if macro is None or macro["block"] or component["x"] is None:
@@ -333,10 +339,14 @@ def main():
                 intruders[f"halo {label}"] += 1
         for label, junction in junctions.items():
             if overlaps(rect, junction):
-                intruders[f"channel {label}"] += 1
+                turned = label.split("-")[0] if label.startswith("V") else label.split("-")[1]
+                if any(name in loads for loads in reads.get(turned, {}).values()) or name in ties.get(turned, ()):
+                    allowed += 1
+                else:
+                    intruders[f"channel {label}"] += 1
     report.check("keep-outs", not intruders,
-                 "no cell in a halo or junction channel" if not intruders
-                 else ", ".join(f"{n} cells in {k}" for k, n in sorted(intruders.items())))
+                 f"no cell in a halo, and none in a junction channel but {allowed} read registers and ties of its turned SRAM"
+                 if not intruders else ", ".join(f"{n} cells in {k}" for k, n in sorted(intruders.items())))
 
     # PINS
     pins = design["pins"]
@@ -402,6 +412,9 @@ def main():
 
     # SELF-TEST COMMAND REGISTERS
     check_command_registers(design, cells, report)
+
+    # SRAM READ REGISTERS
+    check_read_registers(design, cells, reads, report)
 
     text = "\n".join(report.lines) + f"\n{'FAIL' if report.failed else 'PASS'}: {report.failed} of {len(report.lines)} checks failed\n"
     print(text, end="")
@@ -715,6 +728,81 @@ def check_command_registers(design, cells, report):
     if faults:
         text += f"; {len(faults)} faults, such as {'; '.join(faults[:3])}"
     report.check("self-test registers", bool(nearest) and not far and not faults, text)
+
+
+def sram_ties(design):
+    """Tie cells whose every net ends only on pins of one SRAM: {label: {tie}}."""
+    components, nets = design["components"], design["nets"]
+    labels = {name: label for label, name in SRAMS.items()}
+    ends = defaultdict(set)
+    for body in nets.values():
+        insts = {inst for inst, _ in body["terms"]}
+        for inst in insts:
+            if components.get(inst, {}).get("master", "").startswith("sg13g2_tie"):
+                ends[inst] |= {labels.get(other, "") for other in insts - {inst}}
+    ties = defaultdict(set)
+    for inst, owners in ends.items():
+        if len(owners) == 1 and "" not in owners:
+            ties[next(iter(owners))].add(inst)
+    return ties
+
+
+def read_loads(design, cells):
+    """Cells on each SRAM's A_DOUT nets, other than the SRAM: {label: {pin: [cells]}}."""
+    components, nets = design["components"], design["nets"]
+    net_of = {}
+    for net, body in nets.items():
+        for inst, pin in body["terms"]:
+            net_of[(inst, pin)] = net
+    loads = {}
+    for label, name in SRAMS.items():
+        component = components.get(name)
+        if component is None or component["master"] not in cells:
+            continue
+        loads[label] = {}
+        for pin in cells[component["master"]]["pins"]:
+            if not pin.startswith("A_DOUT"):
+                continue
+            net = net_of.get((name, pin))
+            loads[label][pin] = None if net is None else [inst for inst, _ in nets[net]["terms"] if inst != name]
+    return loads
+
+
+def check_read_registers(design, cells, reads, report):
+    components = design["components"]
+    faults, distances = [], []
+    for label, name in SRAMS.items():
+        component = components.get(name)
+        if label not in reads or component["x"] is None:
+            faults.append(f"{label} missing or unplaced")
+            continue
+        macro = cells[component["master"]]
+        for pin, loads in sorted(reads[label].items()):
+            if loads is None:
+                faults.append(f"{label} {pin} has no net")
+                continue
+            if len(loads) != 1 or loads[0] == "PIN" or loads[0] not in components \
+                    or "CLK" not in cells.get(components[loads[0]]["master"], {}).get("pins", {}):
+                masters = [components.get(inst, {}).get("master", inst) for inst in loads]
+                faults.append(f"{label} {pin} drives {len(loads)} cells ({', '.join(masters[:3])}), not one register")
+                continue
+            register = components[loads[0]]
+            rect = box(register, cells[register["master"]])
+            x0, y0, x1, y1 = macro["pins"][pin]["rects"][0]
+            offset = transform(((x0 + x1) / 2, (y0 + y1) / 2), component["orient"], macro["width"], macro["height"])
+            distance = (abs(component["x"] + offset[0] - (rect[0] + rect[2]) / 2)
+                        + abs(component["y"] + offset[1] - (rect[1] + rect[3]) / 2))
+            distances.append((distance, f"{label} {pin} {loads[0]}"))
+    far = sorted((d for d in distances if d[0] > READ_REACH), reverse=True)
+    worst = max(distances, default=(math.inf, "none"))
+    mean = sum(d for d, _ in distances) / len(distances) if distances else math.inf
+    text = (f"{len(distances)} A_DOUT pins each drive their register alone, farthest {worst[0]:.1f} um"
+            f" ({worst[1]}), mean {mean:.1f} um (at most {READ_REACH:.0f})")
+    if far:
+        text += "; " + "; ".join(f"{where} {distance:.1f} um" for distance, where in far[:3])
+    if faults:
+        text += f"; {len(faults)} faults, such as {'; '.join(faults[:3])}"
+    report.check("read registers", bool(distances) and not far and not faults, text)
 
 
 if __name__ == "__main__":
