@@ -97,11 +97,13 @@ foreach name [lrange $others 0 9] {
 }
 
 # HOLD CELLS AT THE SRAM INPUTS
-# Buffers and delay cells in a chain in front of each SRAM input but the clocks. Those that hold
-# repair added (named hold, or delay cells) are counted apart.
+# Buffers and delay cells in a chain in front of each SRAM input but the clocks, each counted once
+# where a tree serves several pins. Those that hold repair added (named hold, or delay cells) are
+# counted apart.
 set chain 0
 set hold 0
 set inputs 0
+set seen [dict create]
 foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
     set name [get_property $pin lib_pin_name]
     if {[string match *CLK $name]} {
@@ -122,9 +124,12 @@ foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
         if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
             break
         }
-        incr chain
-        if {[regexp {(^|/)hold\d+$} [get_full_name $cell]] || [string match sg13g2_dlygate* $master]} {
-            incr hold
+        if {![dict exists $seen [get_full_name $cell]]} {
+            dict set seen [get_full_name $cell] 1
+            incr chain
+            if {[regexp {(^|/)hold\d+$} [get_full_name $cell]] || [string match sg13g2_dlygate* $master]} {
+                incr hold
+            }
         }
         set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     }
