@@ -609,3 +609,66 @@ findings.
      - Global route of run 24's final build, overflow 0 (run record
        Self-test layout), which run 25 rebuilt with the same GDS MD5; 0
        routing violations in run 25.
+
+Read register review
+====================
+
+The floorplan change of release 1.3 (block specification, sections Floorplan and SRAM read:
+read-data registers in a column inside the junction channels, the channel blockage cut away at
+them) was read against the requirements by a reviewer with no part in it, before the layout
+work. The reviewer modelled the plan on run 27's databases: the fitting in the new order, a
+global route with the channel registers moved into their column, and a clock tree over the
+blockage pieces. J1 to J4 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - J1
+     - The plan counted 4 to 6 control nets into each register column and 332 vertical tracks.
+       Run 27's trees give 7 to 8 clock leaves, 9 to 13 reset ties and 6 to 7 scan-enable nets
+       a column, and the router keeps about 187 tracks after its reserves and the rails' via
+       stacks. With the column, 154 to 162 nets cross each mouth, 82 to 87% of that.
+     - moderate
+     - The Floorplan table now gives about 30 control nets and about 187 usable tracks. The ties
+       of the channel-facing constant inputs moved into the channel (J2), which brought the
+       mouths under run 27's load. The global-route stage now fails on any overflow, which it
+       did not before.
+     - Run 28: global route without overflow, before and after the repair; 91 to 118 nets
+       cross the mouths against 121 to 129 in run 27 (run record SRAM read registers).
+   * - J2
+     - Every tied A_BM and A_BIST_BM pin that faces a channel has its own tie cell at the mouth,
+       57 to 61 one-pin nets of up to 476 um in each channel, while the blockage pieces keep the
+       ties out.
+     - moderate
+     - The shared tie of each run of up to 8 such pins is placed inside the channel beyond the
+       register column, FIRM and kept from repair, and the blockage is cut away at it. The
+       keep-outs check allows exactly these ties and the read registers of the channel's SRAM.
+       The registers' own reset ties still come from the mouth, one register at a time, which
+       is listed as open.
+     - Run 28: 38 ties in the channels, the first build's overflow of 7 gcell edges at the mouths
+       gone; floorplan check keep-outs on the final DEF.
+   * - J3
+     - The sign-off's capacitance report lists only its worst pin, so with 30 um of A_DOUT wire
+       no A_DOUT figure appears there, and the 48 fF target has no figure.
+     - minor
+     - The own check read_paths reads every A_DOUT net from the final SPEF at the slow corner and
+       fails above 48 fF or on any other cell on the net. The specification names that check as
+       the measure.
+     - read_paths fails on run 27 (12 nets with a buffer, 56.16 fF) and passes on run 28 (9.73 fF).
+   * - J4
+     - The fitting script's comment gave 32 channel-facing A_DOUT pins a turned SRAM, the plan 31.
+     - minor
+     - 31 is right, and the comment is gone with the new fitting code.
+     - Run 28's placement log: 124 registers fitted in junction channels, 31 an SRAM.
+
+The reviewer also worked the self-test registers' 60 um limit with the read registers fitted
+first (54.74 um, as before), the clock tree over the column (leaf buffers outside the channels,
+clock slew at the column at most 0.096 ns, arrivals within 45 ps), the A_DOUT and Q wires, the
+input hold, scan stitching through the column and the antennas, and found no fault. Detailed
+routing of the model was not run.

@@ -65,6 +65,14 @@ them from outside the outline, on their own layer.
 The block routes signals on Metal2 to Metal5 and its grid on Metal5 and
 TopMetal1. The chip may route over it on TopMetal2 only.
 
+Inside the outline the SRAMs stand in a north and a south strip with their
+ends turned into the corners, and each of the four junctions has a channel of
+80 um for the pins of the turned SRAM (block specification, section
+Floorplan). From release 1.3 each SRAM's read-data registers sit opposite
+their A_DOUT pins. A junction channel holds a column of them and the tie
+cells of the channel's constant inputs, and the rest of each channel is a
+placement blockage.
+
 The abstract
 ============
 
@@ -135,35 +143,35 @@ and the drop inside the block add, so we share the limit between them:
    * - block, from its TopMetal1 pins to the cells
      - 0.5%
      - 6 mV
-   * - block, measured on VDD, the worse rail
-     - 0.073%
-     - 0.88 mV
-   * - block, measured on VSS
-     - 0.052%
-     - 0.63 mV
-   * - block during the SRAM self-test, VDD
-     - 0.074%
-     - 0.88 mV
+   * - block, measured on VSS, the worse rail
+     - 0.078%
+     - 0.94 mV
+   * - block, measured on VDD
+     - 0.064%
+     - 0.76 mV
+   * - block during the SRAM self-test, VSS
+     - 0.126%
+     - 1.51 mV
    * - chip, from its supply to the block's TopMetal1 pins
      - 2.5%
      - 30 mV
 
 The measured drop is the sign-off command's ir check, at the workload's
 power at the typical corner, with the supply held at every TopMetal1 pin
-shape. Whole sign-off run 27 (release 1.2.1) gave 0.799 mV (0.067%) on VDD,
-worst at the clk root buffer, and 0.771 mV (0.064%) on VSS; run 25 (release
-1.2) gave 0.877 mV and 0.627 mV. The self-test's drop comes from ``make
-bist-power`` (section SRAM test): 0.0671% on VDD and 0.1142% on VSS in run
-27.
+shape. Whole sign-off run 29 (release 1.3) gave 0.764 mV (0.064%) on VDD,
+worst at the clk root buffer, and 0.935 mV (0.078%) on VSS; run 27 (release
+1.2.1) gave 0.799 mV and 0.771 mV. The self-test's drop comes from ``make
+bist-power`` (section SRAM test): 0.0755% on VDD and 0.1258% on VSS in run
+29.
 
-The block keeps 0.5% although it uses less than a sixth of that. The
+The block keeps 0.5% although it uses about a quarter of that. The
 measured figure holds every strap at the supply over its whole length, so
 the drop along the straps between the chip's TopMetal2 crossings falls in
 the block's share, as does any activity above the simulated workload. The
 chip's path through the package, the pads and its own grid carries the
 current of the whole chip, so it keeps the larger share. A chip analysis
 that takes the block's grid in flat may use the whole 3% at the block's
-cells instead. The measured 0.074% then leaves the chip 2.926% (35.1 mV).
+cells instead. The measured 0.126% then leaves the chip 2.874% (34.5 mV).
 
 Antennas
 ========
@@ -179,11 +187,11 @@ input drives exactly one cell and each output is driven by one cell:
      - cell inside the block
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
-   * - s_pix_tdata
-     - hold delay cell (sg13g2_dlygate4sd2_1 or sd3_1)
+   * - s_pix_tdata, s_axil_bready, s_axil_rready
+     - hold delay cell (sg13g2_dlygate4sd3_1 or sd2_1)
      - 0.1092
      -
-   * - clk, axil_clk, s_pix_tvalid, s_pix_tuser
+   * - clk
      - sg13g2_buf_16
      - 1.4508
      -
@@ -195,7 +203,11 @@ input drives exactly one cell and each output is driven by one cell:
      - none
      - none
      -
-   * - every output
+   * - 38 bits of m_cs_tdata, m_cs_tuser
+     - hold delay cell (sg13g2_dlygate4sd1_1 or sd2_1)
+     -
+     - 0.6324
+   * - every other output
      - sg13g2_buf_1
      -
      - 0.7086
@@ -204,12 +216,12 @@ The unread inputs are s_axil_araddr[1:0], s_axil_awaddr[1:0],
 s_axil_wdata[31:11] and s_axil_wstrb[3:2]. No gate lies behind them, and
 they carry no antenna data. Every other input also carries ANTENNAMODEL
 OXIDE1 and the largest cumulative ratios inside the block
-(ANTENNAMAXAREACAR in run 27 at most 130.6 on axil_clk and 48.1 on the other
-inputs, on s_pix_tdata[20], against the kit's limit of 200; 79.6 and 46.3 in
-run 25). A pin with a wire inside the block carries its partial metal and
-cut areas. Every output's diffusion area is above the 0.16 um2 at which the
-kit allows its larger ratio, so nets that the block drives are protected by
-its drivers.
+(ANTENNAMAXAREACAR in run 29 at most 63.1 on rst_n and 48.1 on the other
+inputs, on s_pix_tdata[8] and s_pix_tdata[20], against the kit's limit of
+200; 130.6 on axil_clk and 48.1 in run 27). A pin with a wire inside the
+block carries its partial metal and cut areas. Every output's diffusion area
+is above the 0.16 um2 at which the kit allows its larger ratio, so nets that
+the block drives are protected by its drivers.
 
 The smallest gate behind a pin is the hold delay cell of s_pix_tdata. With
 the ratio already used inside, its 0.1092 um2 leaves the chip roughly 17 um2
@@ -257,7 +269,7 @@ Measured figures
 ================
 
 ``make handoff`` writes the two figures that the requirements ask for into
-wve_figures.txt beside the views. These are run 27's (release 1.2.1):
+wve_figures.txt beside the views. These are run 29's (release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -285,41 +297,41 @@ timing, so it shows the logic in gates, not the delays.
      - clock pins
    * - clk
      - slow
-     - 2.226
-     - 1.085
+     - 2.136
+     - 1.033
      - 11,075
    * - clk
      - typical
-     - 1.486
-     - 0.722
+     - 1.420
+     - 0.705
      - 11,075
    * - clk
      - fast
-     - 1.076
-     - 0.516
+     - 1.007
+     - 0.518
      - 11,075
    * - axil_clk
      - slow
-     - 1.984
-     - 1.750
+     - 1.938
+     - 1.710
      - 232
    * - axil_clk
      - typical
-     - 1.255
-     - 1.100
+     - 1.229
+     - 1.069
      - 232
    * - axil_clk
      - fast
-     - 0.856
-     - 0.745
+     - 0.847
+     - 0.724
      - 232
 
 Arrivals are at the register and SRAM clock pins, from the clock port, on
 the extracted final layout. The limit is 2.7 ns at the slow corner. The
-axil_clk tree is delayed at its root toward clk's mean arrival. In run 27 its
-mean arrival at the slow corner was 1.887 ns against clk's 1.997 ns (9 ps
-apart in run 25), so the chip balances the two clock ports about 0.11 ns
-apart. The port budgets of both clocks count from their own arrivals.
+axil_clk tree is delayed at its root toward clk's mean arrival. In run 29 its
+mean arrival at the slow corner was 1.850 ns against clk's 1.961 ns (1.887
+and 1.997 ns in run 27), so the chip balances the two clock ports about
+0.11 ns apart. The port budgets of both clocks count from their own arrivals.
 
 Timing budgets
 ==============
@@ -418,17 +430,17 @@ section Memory self-test):
    * - accesses
      - 20,480 for each SRAM, all eight in the same cycles
    * - power during the test, typical corner
-     - 112.9 mW, 100.3 mW of it in the SRAMs (run 27); see below
+     - 113.0 mW, 100.3 mW of it in the SRAMs (run 29); see below
    * - static drop during the test
-     - VDD 0.0671%, VSS 0.1142% of VDD (run 27), against the block's share
+     - VDD 0.0755%, VSS 0.1258% of VDD (run 29), against the block's share
        of 0.5% (section IR drop)
    * - charge on one clk edge
-     - 0.87 nC at the typical corner, 843 pC of it in the SRAMs, which draw
-       1.06 nC at the fast corner (run 27)
+     - 0.88 nC at the typical corner, 843 pC of it in the SRAMs, which draw
+       1.06 nC at the fast corner (run 29)
    * - cells
      - u_mbist 290 (293 in release 1.2), and 1,005 in the eight wve_sram
        (command registers and compare) in release 1.2; 52,370 synthesized
-       cells in all (run 27)
+       cells in all (run 29)
 
 The power, drop and charge come from ``make bist-power``. The self-test runs
 on the final netlist with the kit's cell models, and cycles 2,000 to 4,000
@@ -444,20 +456,20 @@ activity. Each SRAM is priced from the macro's own typical Liberty tables:
 In the window every SRAM makes 1,000 writes and 1,000 reads, so its clock
 edges take 11.3 mW and its inputs 1.2 mW, mostly A_BIST_DIN, which changes
 on every edge. OpenROAD gives the power of the logic and the clock tree
-(12.7 mW in run 27), and the static grid analysis with the extracted wires and ideal
+(12.8 mW in run 29), and the static grid analysis with the extracted wires and ideal
 supplies on the TopMetal1 pins. Each SRAM's priced power is put on its
 supply pins, and the run fails unless the grid draws it there within 1%.
 Before the SRAMs were priced from their own tables, the same script gave
 58.00 mW and a drop of 0.0753% on release 1.1's workload, against the
 sign-off's 58.86 mW and 0.0755%.
 
-OpenROAD's own figure for the test is 94.0 mW, 81.4 mW of it in the SRAMs,
+OpenROAD's own figure for the test is 94.1 mW, 81.4 mW of it in the SRAMs,
 because it weighs each access table by the product of the enables' duties.
 That prices an average cycle at 80 pJ, although reads and writes alternate
 at 101 pJ. The run prints it beside the priced figure as a cross-check. The
-drop's worst points in run 27 sit at filler cells, on VDD near the clk root
-buffer and on VSS beside P2, not at the SRAMs, whose pins see at most 0.23 mV
-and 0.20 mV. OpenROAD feeds an
+drop's worst points in run 29 sit beside P3, on VDD at a clock-tree leaf
+buffer and on VSS at a filler cell, not at the SRAMs, whose pins see at most
+0.23 mV and 0.20 mV. OpenROAD feeds an
 SRAM's current into one node of each of its supply pins, so the drop at the
 SRAMs is that of a point load.
 
@@ -500,9 +512,9 @@ port.
 During the test the eight SRAMs access on the same clk edge. From the same
 tables one SRAM draws at most 105 pC on an edge at the typical corner (a
 write while its 64 A_BIST_DIN bits change) and 132 pC at the fast corner, and
-the eight together at most 843 pC and 1,058 pC. The clock tree adds 29 pC on
-the edge at the typical corner, and the rest of the logic draws about 65 pC
-spread over the cycle (run 27). The block thus draws
+the eight together at most 843 pC and 1,058 pC. The clock tree adds 32 pC on
+the edge at the typical corner, and the rest of the logic draws about 63 pC
+spread over the cycle (run 29). The block thus draws
 about 0.9 nC in the first 1 to 2 ns after each clk edge for 184 us, and the
 SRAMs alone 1.06 nC at the fast corner. On the workload about 2.4 SRAMs
 access in an average cycle. The chip's decoupling near the block must take
@@ -583,7 +595,7 @@ a fill rule.
 ``make density`` is the fill stage's report to the chip, not a sign-off
 check: the kit's density rules are the die's, and the chip judges them with
 its own TopMetal2. The report gives the density of each layer of the filled
-GDS against the kit's figures. Run 27's filled GDS (release 1.2.1), by layer (windows of
+GDS against the kit's figures. Run 29's filled GDS (release 1.3), by layer (windows of
 800 um at a step of 400 um):
 
 .. list-table::
@@ -595,39 +607,39 @@ GDS against the kit's figures. Run 27's filled GDS (release 1.2.1), by layer (wi
      - windows, lowest and highest
      - window limits
    * - Activ
-     - 35.33%
+     - 35.15%
      - 35 to 55%
-     - 30.88 to 39.38%
+     - 31.17 to 38.83%
      - 25 to 65%
    * - GatPoly
-     - 25.32%
+     - 25.39%
      - 15% at least
      -
      -
    * - Metal1
-     - 48.71%
+     - 48.78%
      - 35 to 60%
-     - 42.81 to 56.28%
+     - 43.06 to 56.34%
      - 25 to 75%
    * - Metal2
-     - 48.59%
+     - 48.97%
      - 35 to 60%
-     - 32.65 to 62.47%
+     - 35.84 to 63.37%
      - 25 to 75%
    * - Metal3
-     - 50.85%
+     - 51.07%
      - 35 to 60%
-     - 36.46 to 62.67%
+     - 39.03 to 63.67%
      - 25 to 75%
    * - Metal4
-     - 49.03%
+     - 49.26%
      - 35 to 60%
-     - 34.83 to 56.46%
+     - 35.90 to 57.34%
      - 25 to 75%
    * - Metal5
-     - 46.86%
+     - 46.87%
      - 35 to 60%
-     - 39.95 to 49.66%
+     - 40.25 to 49.64%
      - 25 to 75%
    * - TopMetal1
      - 28.81%
@@ -640,11 +652,11 @@ GDS against the kit's figures. Run 27's filled GDS (release 1.2.1), by layer (wi
      -
      -
 
-Activ, the layer with the least margin, stands at 35.33% against the 35%
-global minimum, a margin of 0.33 points (35.23% on release 1.1's layout);
+Activ, the layer with the least margin, stands at 35.15% against the 35%
+global minimum, a margin of 0.15 points (35.23% on release 1.1's layout);
 the metals are 12 to 16 points above their minimum and 9 to 13 under their
-maximum. Before fill, on run 27's layout, Metal1 to Metal5 stood at 4.4 to
-24.8% globally (windows down to 0.9%), TopMetal1 at 7.3% and Activ at
+maximum. Before fill, on run 29's layout, Metal1 to Metal5 stood at 4.4 to
+24.7% globally (windows down to 0.9%), TopMetal1 at 7.3% and Activ at
 31.1%.
 
 The kit's density rules ran on run 20's filled GDS (release 1.0), inside the sign-off's
@@ -719,12 +731,12 @@ Notes on the views:
   hand-off SDC holds the budgets as plain delays from the clock ports, one
   file for each mode and corner, and its first line names both. A file must
   be used only at its own corner, with that corner's timing model. Read at
-  the fast corner, a slow-corner file gives hold budgets about 0.99 ns
-  optimistic on clk and 1.01 ns on axil_clk (run 27).
+  the fast corner, a slow-corner file gives hold budgets about 0.97 ns
+  optimistic on clk and 0.98 ns on axil_clk (run 29).
 
 Each hand-off SDC is read in a session without the sign-off procedures and
 its port times are compared with the committed constraints at the same
-corner, on the final layout of run 27 (release 1.2.1):
+corner, on the final layout of run 29 (release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -740,20 +752,20 @@ corner, on the final layout of run 27 (release 1.2.1):
    * - wve_func_fast.sdc
      - 752
      - 203
-     - 0.000002
+     - 0.000001
    * - wve_shift.sdc (slow)
      - 800
      - 237
-     - 0.000006
+     - 0.000002
    * - wve_shift_fast.sdc
      - 800
      - 237
-     - 0.000002
+     - 0.000006
 
 Every port of a clock group moves by the same amount from the slow to the
-fast file: input delays by -0.987 (min) and -1.087 ns (max) on clk and by
--1.006 and -1.123 ns on axil_clk, and output delays by the opposite amounts
-(run 27).
+fast file: input delays by -0.970 (min) and -1.086 ns (max) on clk and by
+-0.979 and -1.092 ns on axil_clk, and output delays by the opposite amounts
+(run 29).
 
 Timing models against flat timing
 ---------------------------------
@@ -763,7 +775,7 @@ and SPEF in the same corner, one corner a session. Setup and hold are
 counted from the clock edge at the port without uncertainty, and every
 figure is the mean over the group, with the largest single-port difference
 beside it. Differences are the model's figure minus the flat one. The
-tables are those that ``make handoff`` wrote for run 27 (release 1.2.1):
+tables are those that ``make handoff`` wrote for run 29 (release 1.3):
 
 .. list-table:: Timing model against flat timing, slow corner
    :header-rows: 1
@@ -778,85 +790,85 @@ tables are those that ``make handoff`` wrote for run 27 (release 1.2.1):
    * - s_pix_* inputs
      - setup
      - 51
-     - 1.7526
-     - 1.7526
-     - 0.0000
-     - 0.0000
+     - 1.7270
+     - 1.7270
+     - -0.0000
+     - -0.0000
    * - s_pix_* inputs
      - hold
      - 51
-     - 1.0293
-     - 1.0293
+     - 0.9816
+     - 0.9816
      - -0.0000
-     - -0.0000
+     - 0.0000
    * - m_cs_tready
      - setup
      - 1
-     - 1.4891
-     - 1.4891
-     - 0.0000
-     - 0.0000
+     - 1.1337
+     - 1.1337
+     - -0.0000
+     - -0.0000
    * - m_cs_tready
      - hold
      - 1
-     - 1.2770
-     - 1.2770
-     - 0.0000
-     - 0.0000
+     - 1.2356
+     - 1.2356
+     - -0.0000
+     - -0.0000
    * - s_axil_* inputs
      - setup
      - 65
-     - 2.3958
-     - 2.3956
-     - 0.0001
-     - 0.0082
+     - 2.7998
+     - 2.7985
+     - 0.0013
+     - 0.0059
    * - s_axil_* inputs
      - hold
      - 65
-     - 1.2196
-     - 1.2196
-     - -0.0000
-     - -0.0000
+     - 1.2195
+     - 1.2195
+     - 0.0000
+     - 0.0205
    * - m_cs_* outputs
      - clock to output, max
      - 67
-     - 2.8678
-     - 2.8664
+     - 3.0582
+     - 3.0569
      - 0.0013
-     - 0.0020
+     - 0.0021
    * - m_cs_* outputs
      - clock to output, min
      - 67
-     - 2.3521
-     - 2.3522
-     - -0.0001
+     - 2.3232
+     - 2.3233
+     - -0.0000
      - -0.0015
    * - s_pix_tready
      - clock to output, max
      - 1
-     - 4.4611
-     - 4.4606
-     - 0.0005
-     - 0.0005
+     - 4.3153
+     - 4.3146
+     - 0.0007
+     - 0.0007
    * - s_pix_tready
      - clock to output, min
      - 1
-     - 3.2503
-     - 3.2504
+     - 3.3207
+     - 3.3208
      - -0.0001
      - -0.0001
    * - s_axil_* outputs
      - clock to output, max
      - 41
-     - 3.4025
-     - 3.4000
-     - 0.0025
-     - 0.0025
+     - 3.0381
+     - 3.0377
+     - 0.0004
+     - 0.0015
    * - s_axil_* outputs
      - clock to output, min
      - 41
-     - 2.1691
-     - 2.1692
+     - 2.1875
+     - 2.1875
      - -0.0001
      - -0.0001
 
@@ -873,85 +885,85 @@ tables are those that ``make handoff`` wrote for run 27 (release 1.2.1):
    * - s_pix_* inputs
      - setup
      - 51
-     - 0.6713
-     - 0.6712
-     - 0.0000
-     - 0.0000
+     - 0.6652
+     - 0.6652
+     - -0.0000
+     - -0.0000
    * - s_pix_* inputs
      - hold
      - 51
-     - 0.5795
-     - 0.5795
-     - 0.0000
+     - 0.5590
+     - 0.5590
+     - -0.0000
      - -0.0000
    * - m_cs_tready
      - setup
      - 1
-     - 0.6033
-     - 0.6033
-     - 0.0000
-     - 0.0000
+     - 0.4228
+     - 0.4228
+     - -0.0000
+     - -0.0000
    * - m_cs_tready
      - hold
      - 1
-     - 0.6282
-     - 0.6282
-     - 0.0000
-     - 0.0000
+     - 0.6189
+     - 0.6189
+     - -0.0000
+     - -0.0000
    * - s_axil_* inputs
      - setup
      - 65
-     - 0.9483
-     - 0.9481
-     - 0.0001
-     - 0.0060
+     - 1.1011
+     - 1.1011
+     - 0.0000
+     - 0.0041
    * - s_axil_* inputs
      - hold
      - 65
-     - 0.5462
-     - 0.5462
+     - 0.5277
+     - 0.5277
      - 0.0000
-     - -0.0000
+     - 0.0104
    * - m_cs_* outputs
      - clock to output, max
      - 67
-     - 1.2863
-     - 1.2853
-     - 0.0010
-     - 0.0015
+     - 1.3692
+     - 1.3680
+     - 0.0012
+     - 0.0018
    * - m_cs_* outputs
      - clock to output, min
      - 67
-     - 1.0528
-     - 1.0529
+     - 1.0466
+     - 1.0466
      - -0.0001
      - -0.0001
    * - s_pix_tready
      - clock to output, max
      - 1
-     - 2.0122
-     - 2.0117
-     - 0.0005
-     - 0.0005
+     - 1.9150
+     - 1.9142
+     - 0.0008
+     - 0.0008
    * - s_pix_tready
      - clock to output, min
      - 1
-     - 1.4876
-     - 1.4877
+     - 1.4801
+     - 1.4802
      - -0.0001
      - -0.0001
    * - s_axil_* outputs
      - clock to output, max
      - 41
-     - 1.4528
-     - 1.4511
-     - 0.0017
-     - 0.0017
+     - 1.2879
+     - 1.2873
+     - 0.0006
+     - 0.0012
    * - s_axil_* outputs
      - clock to output, min
      - 41
-     - 0.9374
-     - 0.9375
+     - 0.9295
+     - 0.9295
      - -0.0001
      - -0.0001
 
@@ -959,8 +971,8 @@ The check allows a model to be at most 0.002 ns more optimistic than flat
 timing, the rounding of its tables, because optimism is what would hide a
 failure at the chip. It allows up to 0.100 ns of pessimism. The outputs'
 pessimism comes from interpolation, since the 10 fF load lies between the
-tables' 3.4 and 39 fF points. In run 27 the largest difference of any port
-is 0.008 ns of pessimism, on the AXI4-Lite inputs' setup (0.007 ns on the
+tables' 3.4 and 39 fF points. In run 29 the largest difference of any port
+is 0.020 ns of pessimism, on the AXI4-Lite inputs' hold (0.007 ns on the
 AXI4-Lite outputs' clock to output in run 23). In run 20 the
 AXI4-Lite inputs were up to 0.035 ns pessimistic on hold at the slow corner,
 where their decode paths reconverge; we did not find the cause in the model

@@ -2,6 +2,189 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is the hard macro of Mandala-WVE built from commit 5e172d0, and it is signed off. It
+has the same function, outline, pins and pin order, clocks, constraints and locked limits as
+release 1.2.1, and its RTL, top-level testbench, vectors and SRAM model are unchanged. Run 29
+built it from a clean checkout of that commit with an empty build folder: ``make signoff
+SIGNOFF_FLAGS=--record``, ``make bist-power``, then ``signoff run signoff/wve.toml --release`` on
+the same build, then ``make handoff``.
+
+::
+
+    make signoff SIGNOFF_FLAGS=--record (59 minutes)
+    SIGNOFF PASS wve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-check scan_shift, xcheck, floorplan, insertion, reset_reach, equivalence, read_paths, unit: PASS
+
+    make bist-power (5 minutes)
+    bist-power: PASS 113.01 mW (8 SRAMs 100.25 mW; OpenROAD alone 94.14 mW), VDD drop 0.0755%, VSS drop 0.1258% (share 0.5%), 875 pC an edge
+
+    signoff run signoff/wve.toml --release (47 minutes)
+    SIGNOFF PASS wve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    make handoff (1.3 minutes)
+    hand-off views: PASS
+
+What changed
+------------
+
+- Every SRAM read-data register is fitted opposite its A_DOUT pin before global placement and
+  kept there, and its A_DOUT net is kept from repair, so the register is the only cell on the
+  net. Release 1.2.1 had a buffer on 12 of these nets and registers up to 400 um from their
+  pins (block specification, section SRAM read; run record SRAM read registers).
+- The 124 registers of the pins that face a junction channel stand in a column inside the
+  channel, and the channel's blockage is cut away only at them. The ties of the channel's
+  constant inputs stand beside them (block specification, section Floorplan). The plan was
+  reviewed before the layout work (design review, section Read register review, J1 to J4).
+- The register file's cells keep one free site beside them in legalization, which cleared the
+  last overflowed gcell edge, and the global-route stage now fails on any overflow.
+- The floorplan check holds every read register within 60 um of its pin and alone on its net,
+  and the own check read_paths holds the worst A_DOUT load to 48 fF at the slow corner.
+- ``make unit`` runs the unit benches of tests/unit. The sign-off's own checks and CI run them.
+  Two benches tie the self-test ports that release 1.2 added; all 22 runs pass.
+- Cell area fell by 9,245 um2 to 1,248,316 um2, and setup at the slow corner rose to +0.788 ns.
+
+Against release 1.2.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1 (run 27)
+     - release 1.3 (run 29)
+     - goal
+   * - synthesized cells
+     - 52,370
+     - 52,370
+     - at most 55,000
+   * - cell area (um2), spares included
+     - 1,257,561
+     - 1,248,316
+     - at most 1,260,000
+   * - power on the workload, typical corner, self-test idle (mW)
+     - 61.3
+     - 61.5
+     - at most 74
+   * - setup, func, slow / typical / fast (ns)
+     - +0.554 / +2.390 / +3.231
+     - +0.788 / +2.421 / +3.243
+     - met
+   * - hold, func, slow / typical / fast (ns)
+     - +0.342 / +0.214 / +0.114
+     - +0.282 / +0.188 / +0.108
+     - met
+   * - setup, shift, slow / typical / fast (ns)
+     - +14.913 / +16.890 / +18.003
+     - +14.562 / +16.681 / +17.876
+     - met
+   * - hold, shift, slow / typical / fast (ns)
+     - +0.342 / +0.214 / +0.102
+     - +0.282 / +0.188 / +0.108
+     - met
+   * - clock insertion clk, slow / typical / fast (ns)
+     - 2.226 / 1.486 / 1.076
+     - 2.136 / 1.420 / 1.007
+     - at most 2.7 at slow
+   * - clock insertion axil_clk, slow / typical / fast (ns)
+     - 1.984 / 1.255 / 0.856
+     - 1.938 / 1.229 / 0.847
+     - at most 2.7 at slow
+   * - decision time (cycles), pixels a cycle
+     - 29, 2.0
+     - 29, 2.0
+     - at most 32, at least 2.0
+   * - static drop on the workload, VDD / VSS
+     - 0.067% / 0.064%
+     - 0.064% / 0.078%
+     - block's share 0.5%
+   * - static drop during the self-test, VDD / VSS
+     - 0.067% / 0.114%
+     - 0.076% / 0.126%
+     - block's share 0.5%
+   * - self-test power, typical corner (mW)
+     - 112.9 priced (timer's tables 94.0)
+     - 113.0 priced (timer's tables 94.1)
+     -
+   * - charge on one clk edge in the self-test
+     - 0.87 nC typical; SRAMs 1.06 nC fast
+     - 0.88 nC typical; SRAMs 1.06 nC fast
+     -
+   * - cells on the 512 A_DOUT nets besides the read register
+     - 12 buffers
+     - 0
+     - 0
+   * - read register to its A_DOUT pin, worst / mean (um)
+     - 400.5 / 78.8
+     - 31.5 / 28.9
+     - at most 60
+   * - A_DOUT wire, worst / mean (um)
+     - 408.1 / 86.9
+     - 39.1 / 31.7
+     -
+   * - A_DOUT load at the slow corner, worst (fF)
+     - 62.84 (sign-off); 56.16 (flow's extraction)
+     - 9.73 (flow's extraction)
+     - at most 48
+   * - read path slack, setup slow / hold fast, worst (ns)
+     - +1.052 / +2.082
+     - +1.249 / +2.127
+     -
+   * - hold cells in front of the SRAM inputs
+     - 109
+     - 168
+     -
+   * - global-route overflow, first route / after repair
+     - 0 / 1 track on 1 edge
+     - 0 / 0
+     - 0
+   * - self-test command registers to their pins (um)
+     - up to 54.7
+     - up to 54.7
+     - at most 60
+   * - placed cells
+     - 67,207
+     - 66,395
+     -
+   * - final GDS MD5
+     - 6322797ea398c09ddd5cb389f129d2ca
+     - 7b2583da390f458c826a7e6572e32cfb
+     -
+
+
+Known limitations
+-----------------
+
+- The self-test power is an estimate from the macro's characterized energies over a window of
+  two March elements; glitch power and dynamic drop are not in it. The eight SRAMs draw up to
+  1.06 nC on one clk edge at the fast corner, which the chip's decoupling must take.
+- The self-test reports the first failing word and SRAM, not the bit, pass or element, and it
+  does not exercise the SRAMs' functional port (block specification, section Memory
+  self-test).
+- The routed netlist is proved equal to the RTL through the placed netlist of its build.
+- The A_DOUT loads are read from the flow's extraction, which read 12% under the sign-off's on
+  release 1.2.1's worst A_DOUT net. The worst load in the sign-off is now a channel read
+  register's output (P3 read_data[49], 273.9 fF against 300 fF).
+- The channel read registers get their reset ties one register at a time from the channel's
+  mouth.
+- A line paced at the pixel rate is held off for up to about 165 cycles (interface
+  specification, section Line pacing).
+- The timing models describe functional mode only.
+- Three mutants survive the main testbench; no legal input at the ports shows them
+  (tb/mutants.rst).
+
+What was not run
+----------------
+
+- Magic's full DRC rules were not run. The kit's extra DRC rules ran apart on the final GDS (862
+  rules, 0 markers, in 2 hours 15 minutes, on a copy with the same MD5,
+  7b2583da390f458c826a7e6572e32cfb).
+- The chip's router was not run on the abstract, and no chip was built around the block.
+- The stricter antenna check on nets that cross the block's edge was not run.
+- The unit benches ran on the RTL only, at the flow's lane count.
+
 Release 1.2.1
 =============
 

@@ -980,8 +980,11 @@ comes from the load rather than the time:
 
 The halo and half a register take 29 um of the 60 um at a turned SRAM and
 23 um at a strip SRAM. The floorplan check holds the final layout to the
-limit and to one cell on each A_DOUT net, and the sign-off's capacitance
-figures give the load.
+limit and to one cell on each A_DOUT net. The sign-off's capacitance report
+names only its worst pin, so the own check read_paths reads the load of
+every A_DOUT net from the final layout's extraction at the slow corner and
+holds it to 48 fF. That extraction read 12% under the sign-off's on the
+worst A_DOUT net of release 1.2.1 (56.16 against 62.84 fF).
 
 SRAM input hold
 ---------------

@@ -312,6 +312,30 @@ checks' own counts in the records.
      - 0 (sign-off: 0 of the main rules; 0 of 862 with the extra rules, run apart)
      - 1,257,561
      - `release 1.2.1 <release_1_2_1.rst>`_
+   * - 28
+     - RTL of d814d9b, 52,370 cells; read registers fitted at their A_DOUT pins before
+       placement, ties of channel pins in the junction channels, register file padded
+       (development build, four trials; the last is commit 5e172d0)
+     - GDS; floorplan check and read paths on the final layout; the same final DEF as run 29
+     - +0.66 (flow's report)
+     - 0.00
+     - +0.06 (flow's report)
+     - 0 (first trial 7 edges, up to 2 tracks)
+     - 0
+     - 1,248,316
+     - `SRAM read registers <read_registers.rst>`_
+   * - 29
+     - RTL of 5e172d0 (unchanged since d814d9b), 52,370 cells; ``make signoff`` with
+       ``--record``, ``make bist-power`` and ``--release`` from a clean checkout of 5e172d0
+     - whole sign-off, SIGNOFF PASS with goals 6 of 6, release run SIGNOFF PASS (record 18 of 18) at the second attempt; own checks,
+       self-test power and hand-off check pass
+     - +0.788
+     - 0.00
+     - +0.108
+     - 0
+     - 0 (sign-off: 0 of the main rules; 0 of 862 with the extra rules, run apart)
+     - 1,248,316
+     - `release 1.3 <release_1_3.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
