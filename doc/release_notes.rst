@@ -43,7 +43,8 @@ What changed
 - The floorplan check holds every read register within 60 um of its pin and alone on its net,
   and the own check read_paths holds the worst A_DOUT load to 48 fF at the slow corner.
 - ``make unit`` runs the unit benches of tests/unit. The sign-off's own checks and CI run them.
-  Two benches tie the self-test ports that release 1.2 added; all 22 runs pass.
+  Two benches tie the self-test ports that release 1.2 added; all 22 runs pass. CI took 908 s on
+  a clean clone of 887a4b6, against 944 s for release 1.2.1 (tools/README.rst, section CI time).
 - Cell area fell by 9,245 um2 to 1,248,316 um2, and setup at the slow corner rose to +0.788 ns.
 
 Against release 1.2.1

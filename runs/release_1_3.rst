@@ -188,7 +188,8 @@ Changes and their runs
 - Testbench, vectors and SRAM model: unchanged. Coverage is 99.76% of lines and 98.50% of
   branches and the mutant verdicts are run 27's, 28 of 30 and 19 of 20 (27 and 19 with the
   main bench alone), with 24, 28 and 90 surviving.
-- CI (tools/README.rst, section CI time): CI_TIME.
+- CI (tools/README.rst, section CI time): 908 s on a clean clone of 887a4b6, against 944 s for
+  release 1.2.1; the unit benches run on its flow side, which ends at 219 s.
 
 What was not run or stays open
 ==============================
