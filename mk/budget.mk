@@ -41,15 +41,40 @@ bist-slack: $(FINAL).def $(FINAL).spef scripts/bist_slack.tcl
 # SRAM READ PATHS
 # Load, wire and slack of every A_DOUT net, and the cells in front of the SRAM inputs, one corner
 # a session (block specification, section SRAM read). A net with another cell than its register
-# fails the run.
+# fails the run. The parasitics are the flow's extraction, or with READ_SPEF_DIR the sign-off's
+# own, one SPEF a corner named CORNER_*.spef (slow with maximum RC, fast with minimum RC).
+READ_SPEF_DIR ?=
+
 read-paths: $(FINAL).def $(FINAL).spef scripts/read_paths.tcl
 	mkdir -p $(FLOW)/reports
-	for corner in slow fast; do \
-	  CORNER=$$corner LAYOUT_DEF=$(FINAL).def LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SPEF=$(FINAL).spef \
+	status=0; \
+	( for corner in slow fast; do \
+	  spef=$(FINAL).spef; \
+	  if [ -n "$(READ_SPEF_DIR)" ]; then \
+	    set -- $(READ_SPEF_DIR)/$${corner}_*.spef; \
+	    if [ $$# != 1 ] || [ ! -s "$$1" ]; then \
+	      echo "Error: no single $$corner SPEF in $(READ_SPEF_DIR)"; exit 1; \
+	    fi; \
+	    spef=$$1; \
+	  fi; \
+	  echo "SPEF $$corner $$spef"; \
+	  CORNER=$$corner LAYOUT_DEF=$(FINAL).def LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SPEF=$$spef \
 	    PARASITICS_WORK=$(FLOW)/reports/read_paths_$$corner \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/read_paths.tcl || exit 1; \
-	done > $(FLOW)/reports/read_paths.rpt
-	grep -E '^(READ|INPUTS|OTHER)' $(FLOW)/reports/read_paths.rpt
+	done ) > $(FLOW)/reports/read_paths.rpt || status=$$?; \
+	grep -E '^(SPEF|READ|INPUTS|OTHER|Error)' $(FLOW)/reports/read_paths.rpt || true; \
+	exit $$status
+
+# Hold at the SRAM inputs: hold cells, worst slack and the clock arrivals at the SRAM and at the
+# launching register for each SRAM and pin class, at the fast corner.
+.PHONY: sram-hold
+
+sram-hold: $(FINAL).def $(FINAL).spef scripts/sram_hold.tcl
+	mkdir -p $(FLOW)/reports
+	CORNER=fast LAYOUT_DEF=$(FINAL).def LAYOUT_SDC=$(SDC_FUNC) LAYOUT_SPEF=$(FINAL).spef \
+	  PARASITICS_WORK=$(FLOW)/reports/sram_hold_fast \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/sram_hold.tcl > $(FLOW)/reports/sram_hold.rpt
+	grep -E '^(HOLD|UNTIMED)' $(FLOW)/reports/sram_hold.rpt
 
 # SELF-TEST POWER
 # Power and static IR drop of the SRAM self-test on the final layout at the typical corner, from a

@@ -171,23 +171,29 @@ own-equivalence:
 # Every A_DOUT net drives its register alone, and its load at the slow corner stays within three
 # quarters of the macro's limit (block specification, section SRAM read).
 READ_LOAD_LIMIT := 48
+# The loads are read from the sign-off's own extraction of the same layout, which make signoff
+# runs before the own checks (a run with --out elsewhere names it by SIGNOFF_OUT).
+own-read-paths: READ_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
+READ_SPEF_SOURCE = sign-off's extraction in $(SIGNOFF_OUT)/parasitics
 
 own-read-paths:
 	$(call own_need,read_paths,$(FINAL).def $(FINAL).spef)
 	status=0; \
-	$(MAKE) -s --no-print-directory read-paths > $(OWN)/read_paths.txt 2>&1 || status=$$?; \
+	$(MAKE) -s --no-print-directory read-paths READ_SPEF_DIR=$(READ_SPEF_DIR) > $(OWN)/read_paths.txt 2>&1 \
+	  || status=$$?; \
 	cat $(OWN)/read_paths.txt; \
 	load=$$(sed -n 's/^READ slow load worst \([0-9.]*\) fF at \([^,]*\),.*/\1 \2/p' $(OWN)/read_paths.txt); \
 	pins=$$(sed -n 's/^READ slow \([0-9]*\) A_DOUT pins, \([0-9]*\) with another cell.*/\1 \2/p' $(OWN)/read_paths.txt); \
-	if (( status != 0 )); then \
+	if [[ -n $$load && -n $$pins ]] && { [[ $${pins#* } != 0 ]] || \
+	    ! awk -v load=$${load%% *} 'BEGIN {exit !(load <= $(READ_LOAD_LIMIT))}'; }; then \
+	  echo "FAIL $${pins%% *} A_DOUT pins, $${pins#* } with another cell, worst load $${load%% *} fF at $${load#* } (at most $(READ_LOAD_LIMIT)) at the slow corner, $(READ_SPEF_SOURCE)"; \
+	  status=1; \
+	elif (( status != 0 )); then \
 	  echo "FAIL $$(grep -m1 -E '^Error|^OTHER' $(OWN)/read_paths.txt || tail -1 $(OWN)/read_paths.txt)"; \
 	elif [[ -z $$load || -z $$pins ]]; then \
 	  echo "FAIL the load or the pin count of $(OWN)/read_paths.txt could not be read"; status=1; \
-	elif [[ $${pins#* } != 0 ]] || ! awk -v load=$${load%% *} 'BEGIN {exit !(load <= $(READ_LOAD_LIMIT))}'; then \
-	  echo "FAIL $${pins%% *} A_DOUT pins, $${pins#* } with another cell, worst load $${load%% *} fF at $${load#* } (at most $(READ_LOAD_LIMIT))"; \
-	  status=1; \
 	else \
-	  echo "PASS $${pins%% *} A_DOUT pins each on their register alone, worst load $${load%% *} fF at $${load#* } (at most $(READ_LOAD_LIMIT)) at the slow corner"; \
+	  echo "PASS $${pins%% *} A_DOUT pins each on their register alone, worst load $${load%% *} fF at $${load#* } (at most $(READ_LOAD_LIMIT)) at the slow corner, $(READ_SPEF_SOURCE)"; \
 	fi > $(OWN)/verdicts/read_paths; \
 	exit $$status
 
