@@ -659,8 +659,11 @@ blockage pieces. J1 to J4 are the findings.
      - minor
      - The own check read_paths reads every A_DOUT net from the final SPEF at the slow corner and
        fails above 48 fF or on any other cell on the net. The specification names that check as
-       the measure.
-     - read_paths fails on run 27 (12 nets with a buffer, 56.16 fF) and passes on run 28 (9.73 fF).
+       the measure. From commit eeda594 it reads the sign-off's own SPEF of each corner rather
+       than the flow's, which reads about 12% less.
+     - read_paths fails on run 27 (12 nets with a buffer, 56.16 fF) and passes on run 28 (9.73 fF),
+       with the flow's SPEF; with the sign-off's, 63.06 fF on run 27's layout and 10.80 fF on
+       release 1.3's (run record SRAM read registers).
    * - J4
      - The fitting script's comment gave 32 channel-facing A_DOUT pins a turned SRAM, the plan 31.
      - minor

@@ -41,7 +41,8 @@ What changed
 - The register file's cells keep one free site beside them in legalization, which cleared the
   last overflowed gcell edge, and the global-route stage now fails on any overflow.
 - The floorplan check holds every read register within 60 um of its pin and alone on its net,
-  and the own check read_paths holds the worst A_DOUT load to 48 fF at the slow corner.
+  and the own check read_paths holds the worst A_DOUT load to 48 fF at the slow corner, in the
+  sign-off's own extraction from commit eeda594 (10.80 fF; 9.73 fF in the flow's).
 - ``make unit`` runs the unit benches of tests/unit. The sign-off's own checks and CI run them.
   Two benches tie the self-test ports that release 1.2 added; all 22 runs pass. CI took 908 s on
   a clean clone of 887a4b6, against 944 s for release 1.2.1 (tools/README.rst, section CI time).
@@ -126,8 +127,8 @@ Against release 1.2.1
      - 39.1 / 31.7
      -
    * - A_DOUT load at the slow corner, worst (fF)
-     - 62.84 (sign-off); 56.16 (flow's extraction)
-     - 9.73 (flow's extraction)
+     - 63.06 (sign-off's extraction; its capacitance report 62.84); 56.16 (flow's)
+     - 10.80 (sign-off's extraction); 9.73 (flow's)
      - at most 48
    * - read path slack, setup slow / hold fast, worst (ns)
      - +1.052 / +2.082
@@ -135,7 +136,7 @@ Against release 1.2.1
      -
    * - hold cells in front of the SRAM inputs
      - 109
-     - 168
+     - 168 (V1 and V3 clocked 84 and 90 ps later at the fast corner)
      -
    * - global-route overflow, first route / after repair
      - 0 / 1 track on 1 edge
@@ -165,9 +166,10 @@ Known limitations
   does not exercise the SRAMs' functional port (block specification, section Memory
   self-test).
 - The routed netlist is proved equal to the RTL through the placed netlist of its build.
-- The A_DOUT loads are read from the flow's extraction, which read 12% under the sign-off's on
-  release 1.2.1's worst A_DOUT net. The worst load in the sign-off is now a channel read
-  register's output (P3 read_data[49], 273.9 fF against 300 fF).
+- The worst load in the sign-off is now a channel read register's output (P3 read_data[49],
+  273.9 fF against 300 fF).
+- The clock pins of V1 and V3 share one branch of the clock tree and arrive 84 and 90 ps later
+  at the fast corner than in release 1.2.1, which cost about 60 hold cells at their inputs.
 - The channel read registers get their reset ties one register at a time from the channel's
   mouth.
 - A line paced at the pixel rate is held off for up to about 165 cycles (interface

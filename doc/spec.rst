@@ -982,9 +982,10 @@ The halo and half a register take 29 um of the 60 um at a turned SRAM and
 23 um at a strip SRAM. The floorplan check holds the final layout to the
 limit and to one cell on each A_DOUT net. The sign-off's capacitance report
 names only its worst pin, so the own check read_paths reads the load of
-every A_DOUT net from the final layout's extraction at the slow corner and
-holds it to 48 fF. That extraction read 12% under the sign-off's on the
-worst A_DOUT net of release 1.2.1 (56.16 against 62.84 fF).
+every A_DOUT net from the sign-off's own extraction of the final layout at
+the slow corner (maximum RC) and holds it to 48 fF. The flow's extraction,
+at nominal RC, reads about 12% less (56.16 against 63.06 fF on the worst
+A_DOUT net of release 1.2.1).
 
 SRAM input hold
 ---------------
@@ -994,6 +995,11 @@ A_DIN and A_BM need up to 1.05 ns of hold at the slow corner and A_ADDR up to
 about 0.35 ns at the slow corner, so with balanced clocks each of the 140 or
 so inputs of an SRAM needs about 0.7 ns of delay cells. The early SRAM clock
 takes 0.5 ns of that, and the inputs then need about one delay cell each.
+``make sram-hold`` gives each SRAM's clock arrival, the launching registers'
+and the hold cells for each class of inputs: a later SRAM clock asks for
+more cells at once (release 1.3: V1 and V3, 84 and 90 ps later at the fast
+corner than in release 1.2.1, about 60 more hold cells; run record SRAM read
+registers).
 
 Packer schedule
 ---------------

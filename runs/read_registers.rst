@@ -78,15 +78,38 @@ final DEF:
 
 Run 27's own final DEF fails it too (12 faults, farthest 400.5 um).
 
-``make read-paths`` (``scripts/read_paths.tcl``) reads the final DEF and the flow's SPEF, one corner
-a session, and gives the load, wire and slack of every A_DOUT net and the cells in front of the
+``make read-paths`` (``scripts/read_paths.tcl``) reads the final DEF and a SPEF, one corner a
+session, and gives the load, wire and slack of every A_DOUT net and the cells in front of the
 SRAM inputs. The own check ``read_paths`` fails when a net drives another cell than its register
-or the worst load at the slow corner passes 48 fF. On run 27 it fails (12 nets with a buffer,
-worst 56.16 fF).
+or the worst load at the slow corner passes 48 fF.
 
-The flow's extraction reads less than the sign-off's: P2 A_DOUT[0] of run 27 is 56.16 fF in the
-flow's SPEF and 62.84 fF in sign-off's report, 12% more. The sign-off's capacitance report lists
-only its worst pin, which is no longer an A_DOUT pin, so the figures below are the flow's.
+In the release commit the check read the flow's SPEF, whose extraction reads less than the
+sign-off's: P2 A_DOUT[0] of run 27 is 56.16 fF there and 62.84 fF in the sign-off's capacitance
+report. The flow extracts once with the kit's rules at nominal RC; the sign-off extracts with
+its own via resistances and gives the slow corner the maximum RC and the fast one the minimum
+(its timing help: about 11% from nominal), one SPEF a corner in its output's ``parasitics``
+folder. The sign-off's capacitance report lists only its worst pin, which is no longer an A_DOUT
+pin. From commit eeda594 the own check therefore reads the sign-off's own SPEF of each corner,
+from the run that ``make signoff`` has just made (``READ_SPEF_DIR``); ``make read-paths`` alone
+still reads the flow's.
+
+Both layouts were built again from their commits on this machine (run 27 from d814d9b, run 29
+from b0bf5cd, whose layout files are those of 5e172d0, each with the GDS MD5 of its release) and given ``signoff run --only parasitics``.
+The check with the sign-off's extraction:
+
+.. code-block:: text
+
+    release 1.3 layout:
+    PASS 512 A_DOUT pins each on their register alone, worst load 10.80 fF at
+         u_vlift/u_line2/u_macro/A_DOUT[1] (at most 48) at the slow corner, sign-off's extraction
+    release 1.2.1 layout (run 27):
+    FAIL 512 A_DOUT pins, 12 with another cell, worst load 63.06 fF at
+         u_pbuf/u_bank2/u_macro/A_DOUT[0] (at most 48) at the slow corner, sign-off's extraction
+    no sign-off output:
+    FAIL Error: no single slow SPEF in /tmp/nowhere/parasitics
+
+The 63.06 fF of run 27 stands against 62.84 fF in that run's capacitance report for the same pin;
+the timer reads the pin's net with its parasitics in both, and the difference was not traced.
 
 Before and after
 ================
@@ -113,8 +136,11 @@ counted a tree's cell once for each pin behind it (318 hold cells of 2,498 in ru
    * - worst / mean A_DOUT wire (um)
      - 408.1 / 86.9
      - 39.1 / 31.7
-   * - worst / mean A_DOUT load, slow corner, flow extraction (fF)
-     - 56.16 / 13.64 (sign-off 62.84)
+   * - worst / mean A_DOUT load, slow corner, sign-off's extraction (fF)
+     - 63.06 / 14.85 (capacitance report 62.84)
+     - 10.80 / 7.64
+   * - worst / mean A_DOUT load, slow corner, flow's extraction (fF)
+     - 56.16 / 13.64
      - 9.73 / 7.11
    * - read path setup, slow / fast, worst (ns)
      - +1.052 / +5.924
@@ -138,14 +164,64 @@ counted a tree's cell once for each pin behind it (318 hold cells of 2,498 in ru
 The channel's vertical capacity left to the router is about 187 tracks (block specification,
 section Floorplan), so the mouths run at 49 to 63% of it, against 65 to 69% in run 27.
 
+Hold cells at the SRAM inputs
+=============================
+
+``make sram-hold`` (``scripts/sram_hold.tcl``, from commit eeda594) gives, for each SRAM and
+each class of input pins at the fast corner, the hold cells in front of the pins, the worst hold
+slack and, on that path, the clock arrival at the SRAM's clock pin and at the launching
+register's. It counts a cell once for each SRAM (190 and 112 in all), where read_paths counts it
+once for the block (168 and 109). It ran on the two rebuilt layouts above, with the flow's
+extraction. The classes whose count moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM, pins
+     - run 27: cells, slack, SRAM clock, launch clock (ns)
+     - release 1.3: cells, slack, SRAM clock, launch clock (ns)
+   * - V1 A_DIN
+     - 2, +0.157, 0.593, 0.835
+     - 23, +0.121, 0.677, 0.813
+   * - V1 A_ADDR
+     - 0, +0.168, 0.593, 0.861
+     - 10, +0.151, 0.677, 0.845
+   * - V3 A_DIN
+     - 2, +0.170, 0.585, 0.835
+     - 24, +0.123, 0.675, 0.813
+   * - V3 A_ADDR
+     - 2, +0.156, 0.585, 0.858
+     - 10, +0.132, 0.675, 0.841
+   * - V0 A_DIN
+     - 8, +0.121, 0.636, 0.826
+     - 12, +0.147, 0.642, 0.825
+   * - V2 A_DIN
+     - 2, +0.138, 0.629, 0.828
+     - 9, +0.145, 0.642, 0.831
+
+The SRAM's hold time at the fast corner is about 0.33 ns, so its inputs need their data to
+arrive that long after its clock. At V1 and V3 the SRAM clock arrives 84 and 90 ps later than in
+run 27, and the registers that launch their A_DIN and A_ADDR arrive 16 to 22 ps earlier, so hold
+repair had to add about 0.1 ns in front of those pins. The self-test inputs moved little (9 to 15
+cells an SRAM in run 27, 11 to 17 now).
+
+The later clock is in the clock tree. In run 27 each of the two SRAM clock pins had a branch of
+its own from the third level of the main clock's tree. In release 1.3 one third-level buffer
+(``clkbuf_3_3__f_clk``) drives the leaf buffers of both, and the second-level buffer in front of
+it drives 0.155 pF with 0.170 ns of delay at the fast corner, against 0.079 ns in run 27's path
+(expanded hold path to V1 A_DIN in each run). The tree builder groups the SRAM clock pins with
+the other sinks of the ungated main clock, among them the 512 read registers, whose places are
+the one change of release 1.3 besides the register file's padding. We did not isolate which of
+the two regrouped the SRAM pins, and we did not change the tree: hold is met at every SRAM input,
+and the read paths, which a later SRAM clock delays, still gained slack at the slow corner
+(+1.249 ns against +1.052 ns). The setup slack of the SRAM input paths was not read.
+
 Open
 ====
 
-- Hold cells in front of the SRAM inputs rose from 109 to 168. The rise is at V1 and V3, whose
-  A_DIN nets are shared (V1 A_DIN 2 to 23, V1 A_ADDR 0 to 10, V3 A_ADDR 2 to 10, V3 A_DIN 0 to 6).
-  We did not trace why their drivers need more delay now. Hold is met there.
+- The V1 and V3 clock pins share one branch of the main clock tree and arrive 84 and 90 ps later
+  at the fast corner, which cost about 60 hold cells (section above). A tree that gives each SRAM
+  clock pin its own branch, or one balanced by hand, was not tried.
 - The channel registers' reset pins are tied high through the buffers of the placer's repair,
   one register at a time, from the mouth: 31 nets into each channel where about four would do.
-- The 48 fF figure comes from the flow's extraction, which read 12% under the sign-off's on run
-  27's worst pin.
 - Not run: detailed timing of the trials that were not kept.

@@ -144,8 +144,8 @@ Against release 1.2.1
      - 39.1 / 31.7
      -
    * - A_DOUT load at the slow corner, worst (fF)
-     - 62.84 (sign-off); 56.16 (flow's extraction)
-     - 9.73 (flow's extraction)
+     - 63.06 (sign-off's extraction; its capacitance report 62.84); 56.16 (flow's)
+     - 10.80 (sign-off's extraction); 9.73 (flow's)
      - at most 48
    * - read path slack, setup slow / hold fast, worst (ns)
      - +1.052 / +2.082
@@ -153,7 +153,7 @@ Against release 1.2.1
      -
    * - hold cells in front of the SRAM inputs
      - 109
-     - 168
+     - 168 (V1 and V3 clocked 84 and 90 ps later at the fast corner)
      -
    * - global-route overflow, first route / after repair
      - 0 / 1 track on 1 edge
