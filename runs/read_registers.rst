@@ -76,7 +76,9 @@ final DEF:
     FAIL  read registers  512 A_DOUT pins each drive their register alone, farthest 131.0 um
                           (P2 A_DOUT[0] u_pbuf/u_bank2/read_data\[0\]$_DFF_P_), ...
 
-Run 27's own final DEF fails it too (12 faults, farthest 400.5 um).
+Run 27's own final DEF fails it too (12 faults, farthest 400.5 um). An antenna diode on an A_DOUT
+net would count as another cell there. Run 29's final DEF has none, and the sign-off's antenna
+check passed, so no A_DOUT net needed one.
 
 ``make read-paths`` (``scripts/read_paths.tcl``) reads the final DEF and a SPEF, one corner a
 session, and gives the load, wire and slack of every A_DOUT net and the cells in front of the

@@ -200,10 +200,12 @@ What was not run or stays open
   the RTL was inconclusive after 600 s.
 - The workload's SRAM power in the sign-off comes from the Liberty's conditional tables. Priced
   from the macro's energies it is 65.4 mW (OpenROAD alone 60.7 mW) (``make workload-power``, run 29).
-- The A_DOUT loads are the flow's extraction, which read 12% under the sign-off's on run 27's
-  worst A_DOUT net. The worst load in the sign-off is now P3's read_data[49] output, 273.9 fF
-  against 300 fF, a register in a channel column driving out of it.
-- Hold cells in front of the SRAM inputs rose from 109 to 168 at V1 and V3; the cause was not
-  traced. The channel registers get their reset ties one register at a time from the mouth.
+- The worst load in the sign-off is now P3's read_data[49] output, 273.9 fF against 300 fF, a
+  register in a channel column driving out of it.
+- Hold cells in front of the SRAM inputs rose from 109 to 168 at V1 and V3, whose clock pins now
+  share one branch of the clock tree and arrive 84 and 90 ps later at the fast corner (run
+  record SRAM read registers, section Hold cells at the SRAM inputs). A tree with a branch for
+  each SRAM clock pin was not tried. The channel registers get their reset ties one register at
+  a time from the mouth.
 - Three mutants survive the main testbench (tb/mutants.rst). A line paced at the pixel rate is
   held off for up to about 165 cycles (design review, S1).
