@@ -191,6 +191,32 @@ Changes and their runs
 - CI (tools/README.rst, section CI time): 908 s on a clean clone of 887a4b6, against 944 s for
   release 1.2.1; the unit benches run on its flow side, which ends at 219 s.
 
+After the release run
+=====================
+
+Two checks were taken further on the released layout, which did not change:
+
+- The own check read_paths reads the sign-off's own SPEF of each corner from commit eeda594,
+  rather than the flow's, which reads about 12% less at the slow corner. On the release layout
+  the worst A_DOUT load is 10.80 fF there (9.73 fF in the flow's); on run 27's layout it is
+  63.06 fF, and the check fails (run record SRAM read registers, section Checks).
+- ``make sram-hold`` traced the rise of hold cells at V1 and V3 to their clock pins, which share
+  one tree branch and arrive 84 and 90 ps later at the fast corner (section Hold cells at the
+  SRAM inputs of that record).
+
+Both ran on layouts built again from their commits, with the GDS MD5 of each release (run 30).
+Run 31 then repeated ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of eeda594 with
+an empty build folder (37 minutes)::
+
+    SIGNOFF PASS wve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    own-check scan_shift, xcheck, floorplan (28 of 28), insertion, reset_reach, equivalence: PASS
+    own-check read_paths: PASS (512 A_DOUT pins each on their register alone, worst load 10.80 fF at u_vlift/u_line2/u_macro/A_DOUT[1] (at most 48) at the slow corner, sign-off's extraction in build/signoff/full/parasitics, 110 s)
+    own-check unit: PASS (5 benches, 22 runs, all pass, 26 s)
+
+Its final GDS has run 29's MD5 (7b2583da390f458c826a7e6572e32cfb), and its figures are run 29's.
+The release run, the self-test power, the hand-off views and the extra DRC rules were not
+repeated, since their inputs did not change.
+
 What was not run or stays open
 ==============================
 

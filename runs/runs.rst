@@ -336,6 +336,29 @@ checks' own counts in the records.
      - 0 (sign-off: 0 of the main rules; 0 of 862 with the extra rules, run apart)
      - 1,248,316
      - `release 1.3 <release_1_3.rst>`_
+   * - 30
+     - RTL of d814d9b and of b0bf5cd, 52,370 cells; runs 27 and 29 built again on this machine,
+       each with its release's GDS MD5, and ``signoff run --only parasitics`` on each
+     - GDS; read paths on the sign-off's extraction, ``make sram-hold`` on both
+     - as runs 27 and 29
+     -
+     -
+     -
+     -
+     - as runs 27 and 29
+     - `SRAM read registers <read_registers.rst>`_
+   * - 31
+     - RTL of eeda594 (unchanged since d814d9b), 52,370 cells; ``make signoff`` with ``--record``
+       from a clean checkout of eeda594, read-path check on the sign-off's extraction
+     - whole sign-off, SIGNOFF PASS with goals 6 of 6; own checks pass (read_paths 10.80 fF);
+       GDS MD5 equal to run 29's
+     - +0.788
+     - 0.00
+     - +0.108
+     - 0
+     - 0 (sign-off)
+     - 1,248,316
+     - `release 1.3 <release_1_3.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
