@@ -426,8 +426,10 @@ findings.
        four edges, because a gate-level run starts from random states;
        self-test run bist_clk_reset puts rst_n into a running test.
    * - B3
-     - A start written while the clk domain is in reset gets an OKAY
-       response and does nothing. A start offered as axil_rst_n falls can
+     - A start written two or more clk cycles before the clk domain leaves
+       reset gets an OKAY response and does nothing; one written one clk
+       cycle before acts at the first clk edge out of reset. A start offered
+       as axil_rst_n falls can
        start a test without a response.
      - medium
      - Both outcomes are stated in the interface specification, section

@@ -155,12 +155,18 @@ the frame.
   while idle is dropped, without an error.
 - In a frame every beat taken with s_pix_tuser low is the next beat of the
   frame. s_pix_tlast must be high on beat 959 of each line and low elsewhere.
-  A beat that breaks this rule sets ERROR.LINE_LENGTH and is still counted,
-  so lines stay 960 beats long.
+  A beat that breaks this rule sets ERROR.LINE_LENGTH at the clk edge after
+  the one that takes it, and is still counted, so lines stay 960 beats long.
 - s_pix_tready never falls within a line. It is low before the first beat of
   an even line n >= 4 until the packer has read Y and Cb of precinct n/2 - 2
-  from the precinct buffer, and after the last line of a frame until the frame's last
-  precinct has been sent. Then the block is idle again.
+  from the precinct buffer. It rises at the latest at the clk edge that sends
+  the codestream word holding the first bit of band 16 (Cr) of that
+  precinct.
+- After the last line of a frame s_pix_tready is low until the frame's last
+  precinct has been sent. It rises at the clk edge after the one that takes
+  the frame's last word, and the block is idle again.
+- At every other time out of reset s_pix_tready is high, apart from the flush
+  and the wait after an early start of frame.
 - s_pix_tvalid may be low at any beat, in a line or between lines.
 
 Early start of frame
@@ -168,7 +174,9 @@ Early start of frame
 
 A beat with s_pix_tuser high taken inside a frame (after its first beat) is
 an early start of frame, as when the source changes mode or the receiver is
-reset. It sets ERROR.START_OF_FRAME, is not coded, and ends the frame short.
+reset. It sets ERROR.START_OF_FRAME alone, whatever its s_pix_tlast, at the
+clk edge after the one that takes it. It is not coded, and it ends the frame
+short.
 With n whole lines taken and j beats of line n taken before it:
 
 - The frame ends with n/2 precincts (rounded down), each exactly BUDGET words
@@ -178,10 +186,10 @@ With n whole lines taken and j beats of line n taken before it:
   beats j to 959 are taken from line n - 2, as the bottom of a full frame is
   (with j = 0 the frame is coded as a frame of height n). s_pix_tready is low
   for the 960 - j cycles that this takes.
-- The block becomes idle once the last of these precincts has been sent, and
-  no sooner than 32 cycles after the early beat (or after the flush), while
-  the lifting pipeline empties. It then drops beats until the next start of
-  frame. The frame that the early beat
+- The block becomes idle once the last of these precincts has been sent and
+  the lifting pipeline has emptied: s_pix_tready stays low for at least 33
+  clk cycles after the edge that takes the early beat (or ends the flush).
+  The block then drops beats until the next start of frame. The frame that the early beat
   began is therefore not coded, and the one after it is.
 
 Line pacing
@@ -208,14 +216,16 @@ Codestream output
 The codestream is a sequence of precincts, HEIGHT/2 a frame, each exactly
 BUDGET words long. The format is in the block specification, section
 Codestream. m_cs_tlast is high on the last word of each precinct, and
-m_cs_tuser on the first word of each frame.
+m_cs_tuser on the first word of each frame. Precinct k's header is offered
+by the 68th clk edge after the one that takes the last beat of line 2k+2, or
+in the cycle after the previous precinct's last word if that is later.
 
 Framer contract
 ---------------
 
 The link framer takes the codestream in bursts and holds a precinct. It may
-hold m_cs_tready low for at most 32 cycles in total between the first and the
-last word of each precinct. With input at 1080p60 line timing (a line of 960
+hold m_cs_tready low for at most 32 cycles in total from the first cycle in
+which a precinct's header is offered to the transfer of its last word. With input at 1080p60 line timing (a line of 960
 beats every 1,650 cycles, frames of 1,080 lines and 45 lines of vertical
 blanking) and any content and budget, the block then never lowers
 s_pix_tready when a line is due. With a framer that stalls longer the
@@ -267,7 +277,9 @@ ignored. Bits not listed read as 0 and are ignored on write.
      - RO
      - 0 FRAME_BUSY
      - 0
-     - a frame is being taken in or coded
+     - 1 from the clk edge that takes a start of frame to the clk edge at
+       which s_pix_tready rises with the block idle again, also through the
+       wait after an early start of frame
    * - 0x010
      - ERROR
      - RW1C
@@ -339,9 +351,10 @@ is at most 32.
 Handshakes
 ----------
 
-- Write: awready and wready rise together, in a cycle in which awvalid and
-  wvalid are both high and no write response is waiting. The register takes
-  the value at that axil_clk edge. bvalid rises in the next cycle and stays
+- Write: awready and wready are high together for one cycle, the cycle
+  after the first cycle in which awvalid and wvalid are both high and no
+  write response is waiting. The register takes the value at the axil_clk
+  edge that ends that cycle. bvalid rises in the next cycle and stays
   high until bready.
 - Read: arready is high while no read response is waiting. rvalid rises in
   the cycle after the address is taken, with the register's value at the
@@ -460,8 +473,9 @@ so a frame in progress is coded to its end. The next start of frame copies
 the reset values, so no frame starts until CTRL.ENABLE is set again. ERROR,
 DECISION_MAX and STATUS are not changed, except that a write to ERROR or
 DECISION_MAX that was offered when axil_rst_n fell may still clear it,
-without a response. At the second axil_clk edge after axil_rst_n rises the
-port takes transfers again.
+without a response. From the second axil_clk edge after axil_rst_n rises
+arready is high, so the first read is taken at the next axil_clk edge, and a
+write follows the rule of section Handshakes.
 
 rst_n low during a test: the test stops when the clk domain enters reset,
 and BIST_STATUS, BIST_FAIL and BIST_ADDRESS are cleared. A read taken at the
@@ -470,10 +484,11 @@ three, and a start taken then is accepted under the rules above. The SRAM
 words that the test had reached hold test patterns, which the next frame
 overwrites before it reads them.
 
-A write of 1 to BIST_CTRL taken at an axil_clk edge before the clk edge at
-which the clk domain leaves reset is lost with an OKAY response: BIST_STATUS then
-shows neither BUSY nor REFUSED, so software reads BIST_STATUS after every
-start.
+A write of 1 to BIST_CTRL taken at an axil_clk edge two or more clk cycles
+before the clk edge at which the clk domain leaves reset is lost with an OKAY
+response: BIST_STATUS then shows neither BUSY nor REFUSED, so software reads
+BIST_STATUS after every start. A write taken one clk cycle before that edge
+acts at the next clk edge, under the rules of section Memory self-test.
 
 axil_rst_n low during a test: the test goes on to its end, and its status is
 kept. CTRL.ENABLE returns to 0. A read taken at the first axil_clk edge at

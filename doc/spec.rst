@@ -597,8 +597,8 @@ All inner ports are synchronous to clk. A pulse lasts one cycle.
        cfg_gain[23:0][2:0], cfg_priority[23:0][4:0] (frame copy)
    * - regs
      - mbist
-     - bist_start (one axil_clk cycle, acted on at its first clk edge),
-       cfg_enable
+     - bist_start (one axil_clk cycle, acted on at its first clk edge out of
+       reset), cfg_enable
    * - mbist
      - regs
      - bist_busy, bist_done, bist_fail, bist_refused, bist_fail_bits[7:0],
