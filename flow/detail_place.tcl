@@ -183,8 +183,9 @@ foreach inst $srams {
 puts "SRAM constant inputs: $tied on $index tie cells ($channel_ties of them in junction channels), cells removed behind them: $removed"
 
 # REPAIR
-# Both modes hold the scan ports by case analysis, which hides them from port buffering and from
-# repair, although they switch while shifting. The case is lifted here and the SDC read again.
+# The func mode holds the scan ports by case analysis, which hides them from port buffering and
+# from repair, although they switch while shifting (shift mode holds test_mode alone and times
+# scan_en and scan_in). The case is lifted here and the SDC read again.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

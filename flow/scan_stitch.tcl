@@ -46,8 +46,8 @@ set chain_counts [dict create clk [expr {$chains - $axil_chains}] axil_clk $axil
 
 # ORDER
 # A domain is cut into bands of equal flip-flop count from south to north, one chain a band, and
-# each band is walked from west to east. The first stage of a reset synchronizer (its D tied high)
-# goes to the head of its chain, so that no chain ends on it.
+# each band is walked from west to east. A flip-flop whose D is tied high goes to the head of its
+# chain, so that no chain ends on it.
 set chain_index 0
 set report {}
 foreach clock {clk axil_clk} {

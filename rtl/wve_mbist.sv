@@ -6,7 +6,7 @@ module wve_mbist
   input  logic                rst_n,
 
   // CONTROL
-  input  logic                start,          // one axil_clk cycle, acted on at its first clk edge
+  input  logic                start,          // one axil_clk cycle, acted on at its first clk edge out of reset
   input  logic                cfg_enable,
   input  logic                frame_busy,
   output logic                busy,

@@ -205,9 +205,10 @@ module wve_regs
 
   // CLEAR AND START REQUESTS
   // Each is high for one axil_clk cycle, which the clk side sees at two edges.
-  // The clk side acts on the first alone, so an event in the second cycle is
-  // kept. Writes are at least three axil_clk cycles apart, so a request always
-  // falls before the next one rises.
+  // The clk side acts at the first of them, or at the second when the first is
+  // the last edge of the clk reset, and not again, so an event at the second
+  // edge keeps its bit. Writes are at least three axil_clk cycles apart, so a
+  // request always falls before the next one rises.
   logic [1:0] error_clear;
   logic       decision_clear;
 
