@@ -4,12 +4,12 @@
 # and gets a verdict line even when an earlier one failed.
 OWN ?= build/own
 OWN_REPORT = $(FLOW)/reports/own_checks.rpt
-OWN_CHECKS := scan_shift xcheck floorplan insertion reset_reach equivalence read_paths unit
+OWN_CHECKS := scan_shift xcheck floorplan insertion reset_reach equivalence read_paths unit top_metal2
 OWN_TIMEOUT := 2400
 OWN_CLOCKS := clk axil_clk
 
 .PHONY: own-checks own-scan-shift own-xcheck own-floorplan own-insertion own-reset-reach own-equivalence \
-  own-read-paths own-unit
+  own-read-paths own-unit own-top-metal2
 
 # A check that stops without a verdict of its own fails with the first fault its log names.
 own-checks:
@@ -33,7 +33,7 @@ own-checks:
 	  fi; \
 	  echo "own-check $$check: $${verdict%% *} ($${verdict#* }, $$seconds s)"; \
 	done | tee $(OWN_REPORT)
-	@[[ $$(grep -c '^own-check [a-z_]*: PASS (' $(OWN_REPORT)) == $(words $(OWN_CHECKS)) ]]
+	@[[ $$(grep -c '^own-check [a-z0-9_]*: PASS (' $(OWN_REPORT)) == $(words $(OWN_CHECKS)) ]]
 
 # own_need CHECK,FILES: a missing or empty input fails the check before anything runs
 define own_need
@@ -209,4 +209,23 @@ own-unit:
 	  echo "FAIL $${summary:-exit $$status without a summary, see $(OWN)/unit.txt}"; \
 	  (( status != 0 )) || status=1; \
 	fi > $(OWN)/verdicts/unit; \
+	exit $$status
+
+# TOPMETAL2
+# TopMetal2 stays with the chip, whose TopMetal2 over the block makes up the die's global minimum
+# (the kit's rule TM2.c, which the sign-off's density deck judges on the block as if it were a die,
+# and which stands in signoff/pending). The filled GDS holds no shape of any datatype on it.
+own-top-metal2:
+	$(call own_need,top_metal2,$(FINAL).gds)
+	status=0; \
+	$(PYTHON) scripts/check_free_layer.py --gds $(FINAL).gds --top wve --layer TopMetal2:134 \
+	  > $(OWN)/top_metal2.txt 2>&1 || status=$$?; \
+	cat $(OWN)/top_metal2.txt; \
+	line=$$(grep -m1 -E '^(FREE|TAKEN|ERROR) ' $(OWN)/top_metal2.txt || true); \
+	if (( status == 0 )) && [[ $$line == "FREE "* ]]; then \
+	  echo "PASS $(notdir $(FINAL)).gds: $${line#FREE }"; \
+	else \
+	  echo "FAIL $(notdir $(FINAL)).gds: $${line:-exit $$status without a verdict, see $(OWN)/top_metal2.txt}"; \
+	  (( status != 0 )) || status=1; \
+	fi > $(OWN)/verdicts/top_metal2; \
 	exit $$status

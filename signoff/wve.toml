@@ -22,9 +22,11 @@ model = ["tb/wve_sram_model.sv"]
 
 # The kit's extra DRC rules take over two hours on this 3.0 x 2.3 mm die, so the whole run checks
 # the main rules, as a release run does, and the extra rules run apart with a copy of this file.
-# density is left out: the kit's density rules are the die's, judged at the chip with its own TopMetal2.
+# The kit's density rules are judged on the filled GDS. TM2.c, the die's global TopMetal2 minimum,
+# stands in signoff/pending: TopMetal2 stays with the chip.
 [decks]
 extra_rules = false
+density = true
 
 [[mode]]
 name = "func"
