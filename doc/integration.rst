@@ -592,10 +592,15 @@ any metal. GatPoly needs no fill. Fill keeps 3 um inside the outline
 (1.5 um for Activ), so that no shape of the chip outside the block can break
 a fill rule.
 
-``make density`` is the fill stage's report to the chip, not a sign-off
-check: the kit's density rules are the die's, and the chip judges them with
-its own TopMetal2. The report gives the density of each layer of the filled
-GDS against the kit's figures. Run 29's filled GDS (release 1.3), by layer (windows of
+The sign-off judges the kit's density rules on the filled GDS in its drc
+check (``density = true`` in its configuration), so that a miss of any of
+them fails ``make signoff``. One rule stands open in signoff/pending: TM2.c,
+the global TopMetal2 minimum of 25%, which the sign-off's deck judges on the
+block as if the block were the die. The block draws no TopMetal2, since
+TopMetal2 stays with the chip, and the own check top_metal2 fails on any
+TopMetal2 shape in the filled GDS. ``make density`` gives the density of each
+layer of the GDS before and after fill, globally and in each window, against
+the kit's figures. Run 29's filled GDS (release 1.3), by layer (windows of
 800 um at a step of 400 um):
 
 .. list-table::
@@ -659,13 +664,12 @@ maximum. Before fill, on run 29's layout, Metal1 to Metal5 stood at 4.4 to
 24.7% globally (windows down to 0.9%), TopMetal1 at 7.3% and Activ at
 31.1%.
 
-The kit's density rules ran on run 20's filled GDS (release 1.0), inside the sign-off's
-drc of that run and again with the extra rules (run record Closure and
-release 1.0). Every rule was met but TM2.c, the global TopMetal2 minimum of
-25%, which the block cannot meet because the requirements leave TopMetal2 to
-the chip. The sign-off no longer runs these rules on the block. The chip
-meets TM2.c over the whole die with its own TopMetal2, over the block as
-elsewhere, and runs the density rules on its own GDS.
+The sign-off's density deck ran on this GDS (MD5
+7b2583da390f458c826a7e6572e32cfb) in run 32 and in run 33's whole
+sign-off (run record Density rules in the sign-off). It met every rule but
+TM2.c, and its global figures equal the table's (Activ 35.15%, TopMetal2
+0.00%). The chip meets TM2.c over the whole die with its own TopMetal2, over
+the block as elsewhere, and runs the density rules on its own GDS.
 
 The chip must add no fill inside the block's outline below TopMetal2. On
 TopMetal2 it routes and fills over the block under its own rules, since the

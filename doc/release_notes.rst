@@ -2,10 +2,30 @@
 Release notes
 =============
 
+After release 1.3
+=================
+
+These changes follow release 1.3 and are not a release. The layout is release 1.3's.
+
+- The sign-off judges the kit's density rules on the filled GDS again, so that a miss of any of
+  them fails ``make signoff``. TM2.c, the die's global TopMetal2 minimum, stands in
+  signoff/pending as a 'tool:' row, since the sign-off judges it on the block's GDS as if the
+  block were the die and the block draws no TopMetal2. The own check top_metal2 stands in for
+  it. Run 33 (clean checkout of 77345d4): SIGNOFF OPEN, drc open on TM2.c alone, every own
+  check PASS. Under this configuration the layout is not signed off, and a release run fails
+  on the open row (run record Density rules in the sign-off).
+- The interface specification states when a self-test start taken one clk cycle before the clk
+  domain leaves reset acts, and the clk edges of eleven port and register changes that it had
+  left to the reader (sections Handshakes, Resets, Pixel input, Early start of frame,
+  Codestream output, Framer contract and the register table).
+- Comments in the RTL and the flow scripts now state what the design does. The synthesized
+  netlist is byte for byte that of release 1.3.
+
 Release 1.3
 ===========
 
-Release 1.3 is the hard macro of Mandala-WVE built from commit 5e172d0, and it is signed off. It
+Release 1.3 is the hard macro of Mandala-WVE built from commit 5e172d0, and it is signed off (by the
+sign-off configuration of its commit, without the kit's density rules; see above). It
 has the same function, outline, pins and pin order, clocks, constraints and locked limits as
 release 1.2.1, and its RTL, top-level testbench, vectors and SRAM model are unchanged. Run 29
 built it from a clean checkout of that commit with an empty build folder: ``make signoff

@@ -359,6 +359,30 @@ checks' own counts in the records.
      - 0 (sign-off)
      - 1,248,316
      - `release 1.3 <release_1_3.rst>`_
+   * - 32
+     - RTL of 8cb6638 (unchanged since d814d9b), 52,370 cells; release 1.3's layout built
+       again (GDS MD5 equal to run 29's), ``signoff run --only drc`` with the kit's density
+       rules (configuration of 5e07472)
+     - drc only: 3 of 4 items; every density rule met but TM2.c (Activ 35.15%, TopMetal2 0%)
+     - as run 29
+     -
+     -
+     -
+     - 0 (sign-off: 0 of the main rules, 1 density rule, TM2.c)
+     - 1,248,316
+     - `density rules <density_rules.rst>`_
+   * - 33
+     - RTL of 77345d4 (comments changed; synthesized netlist equal to 5e172d0's), 52,370 cells;
+       ``make signoff`` with ``--record`` from a clean checkout of 77345d4, density rules in
+     - whole sign-off, SIGNOFF OPEN: drc open on TM2.c alone (pending, 'tool:' row), 28
+       passed, goals 6 of 6; own checks 9 of 9 pass (top_metal2 new); GDS MD5 equal to run 29's
+     - +0.788
+     - 0.00
+     - +0.108
+     - 0
+     - 0 (sign-off: 0 of the main rules, 1 density rule, TM2.c, pending)
+     - 1,248,316
+     - `density rules <density_rules.rst>`_
 
 Hold is negative before the clock tree because the SRAM inputs ask for up to 0.85 ns of hold
 at the slow corner, and hold repair belongs after the tree. The stages from the clock tree on
